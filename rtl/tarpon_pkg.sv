@@ -2,7 +2,11 @@
 package tarpon_pkg;
 
   // BANKS
+`ifdef TARPON_FOUR_BANKS
+  localparam int NUM_BANKS = 4;                  // accepted smaller size
+`else
   localparam int NUM_BANKS = 8;
+`endif
   localparam int BANK_BITS = $clog2(NUM_BANKS);
 
   // ADDRESSES
