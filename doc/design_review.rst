@@ -1,0 +1,217 @@
+Tarpon-TLB design review
+========================
+
+The plan was reviewed against the requirements before any design work. Each
+finding below comes with a failing case worked through the plan. Findings R1
+to R12 are from that review. The changes that followed (queue depth, fill
+flow control, invalidation, walk order and the latency count) were reviewed
+the same way and gave cases S1 to S6.
+
+The fixes are in *Tarpon-TLB specification* and *Tarpon-TLB interface*. Bench
+runs are named by their plusargs (``+test=NAME``). A finding stays open until
+the run or check that covers it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - PTEs 0 and 1 map to 0x0100 and 0x0101, PTEs 2 to 7 elsewhere. The
+       entry keeps base 0x0100 and bitmap 0000_0011, so a lane on page 4 hits
+       without a translation, and every retry rebuilds the same entry.
+     - high
+     - Each lookup carries a page vector, and a response answers only the
+       pages in its bitmap. A walk is for one page, the fill carries that
+       page's run and the invalid mask, and the pending walk walks again until
+       every page is answered. A translation fault is the last response.
+     - ``+test=runs``, ``make model`` (messages)
+     - not yet run
+   * - R2
+     - A store hits a read-only cluster (W = 0, bitmap 0xFF) and gets a plain
+       translation, because no response field carries W.
+     - medium
+     - Fault 1 with a non-zero bitmap is a read-only translation, fault 1
+       with bitmap zero a translation fault. The port widths stay.
+     - ``+test=runs`` with read-only pages, fault bit checked on every
+       response of every run
+     - not yet run
+   * - R3
+     - Four merge entries a bank do not cover a 6-cycle credit loop, so a
+       bank sends at most 0.67 responses a cycle, and the port falls below
+       2.6 lookups a cycle at four banks and 3.4 at eight.
+     - high
+     - 8 merge entries a bank and 16 lookup queue entries, both sized for
+       credit loops of 8 cycles.
+     - throughput cycle model, ``+test=workload`` (FIGURE
+       hit_lookups_per_cycle), ``make bench-four-banks``
+     - not yet run
+   * - R4
+     - Leader 3's pick and mux reach the cluster at about 350 ps, and the
+       hash, credit compare, counter update and a hold of about 1,100
+       registers follow in the same cycle, about 760 ps before OCV.
+     - high
+     - Each lane's bank is hashed at the request register. The launch waits
+       on a flag registered a cycle earlier, and stall and recirculation come
+       from registered state. If placed timing still misses, the credit check
+       takes the spare stage and the latency becomes 11.
+     - placed timing of the top at SS, then sign-off slack
+     - not yet run
+   * - R5
+     - A warp touching five clusters in five banks has its fifth cluster
+       answered at 14 cycles, beyond the bound.
+     - medium
+     - None, because recirculation is the specified behaviour for such
+       warps. The bound covers warps of at most four clusters, and each
+       further pass adds four cycles.
+     - ``+test=latency``, both cases at every bank
+     - not yet run
+   * - R6
+     - presetn alone clears the APB request toggle, and the core runs a held
+       command of zeros. rst_n alone flips the acknowledge, so the APB side
+       completes a transfer that never ran, and the next miss walks from
+       address 0.
+     - high
+     - Four-phase handshake resting at zero, each reset synchronized into the
+       other domain to clear both halves. During a core reset APB transfers
+       end with ``apb_pslverr`` and no effect. A context with no base written
+       since reset faults.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
+       ``+test=apb``, ``+test=faults``
+     - not yet run
+   * - R7
+     - 16 walks are in flight and rst_n pulses. The first walk after reset
+       reuses ID 0, takes the old ID-0 burst as its answer and installs a
+       wrong page with no fault.
+     - high
+     - The walk port's subordinate is reset with rst_n. The integration notes
+       require it, and the testbench's memory model resets with rst_n.
+     - ``+test=reset_core`` with every walk slot busy
+     - not yet run
+   * - R8
+     - A fill installs over edges F to F+3 and sets the valid bit at F+3. An
+       invalidate-all at F+1 clears the valid bits at F+2 and reports done,
+       and the stale entry then turns valid.
+     - high
+     - Drain-first invalidation. A bank clears valid bits only after its
+       fills and replays have finished. No install is then in flight, and the
+       case is impossible by construction.
+     - ``make model`` (bank pipeline), ``+test=invalidate``
+     - not yet run
+   * - R9
+     - The SM drops ready for one cycle. An output stage driven by the
+       previous cycle's ready repeats a response, withdraws it, or leaves a
+       bubble every other cycle. The same holds for ``axi_arready``.
+     - medium
+     - Raw ``sm_rsp_ready`` drives only the load enables of the output
+       register and of a next register filled a cycle ahead. Raw
+       ``axi_arready`` enters only the next state of ``axi_arvalid`` and the
+       address register.
+     - ``+test=handshake``, SM input timing at SS in sign-off slack
+     - not yet run
+   * - R10
+     - At 108 um and 62%, 4,062 um2 remain for 32,000 cells. Scan, tree,
+       repair and hold buffers add 8 to 24%, so the routed bank lands at 66
+       to 72%.
+     - medium
+     - The outline is fixed from the first synthesis with 15 to 20% for
+       growth, about 114 um in the plan, and the top's outline follows it.
+     - utilization script on the routed bank
+     - not yet run
+   * - R11
+     - The way blocks draw 3.3 W/mm2. The top's bump-to-bank path needs most
+       of the 3% per rail, while the bank's own drop is small, against a
+       split that kept the margin in the bank.
+     - medium
+     - 0.5% in the bank and 2.5% at the top, per rail. Sources are pad-sized
+       regions on the M9 straps, with bumps over the way blocks.
+     - sign-off ir at both levels and the project's sum of the two per rail
+     - not yet run
+   * - R12
+     - The SM registers sit near the south clock pin and the AXI registers
+       450 um north. Balanced at SS by buffers, the wire share does not
+       scale, so at FF the north registers arrive about 30 ps late against a
+       30 ps limit.
+     - medium
+     - ``clk`` runs unloaded to a root at mid-height, with branches of equal
+       length to both port groups and the bank pairs.
+     - sign-off clocks at SS and FF
+     - not yet run
+   * - S1
+     - The flag says a bank has four free entries. The launch in that cycle
+       and the one before it, not yet counted, each send four lookups to that
+       bank, and its 12-entry queue overflows.
+     - high
+     - A launch needs four credits plus four for each launch not yet deducted
+       when the flag was computed. The queue has 16 entries so that the
+       reserve costs no throughput. An overflow is an assertion in the bank.
+     - ``+test=exhaust`` (consecutive warps on one bank), credit assertions in
+       every run, ``make model`` (messages)
+     - not yet run
+   * - S2
+     - Fills have no flow control, while a replay of a long waiting list can
+       hold a bank for many cycles. A fill that arrives then is lost, and a
+       fill buffer that waits on ``wk_credit`` for its next walk can deadlock
+       with the walker.
+     - high
+     - Fill credits from a 2-entry fill buffer. The walker keeps a finished
+       walk in its slot until it holds a fill credit. The bank frees its fill
+       buffer entry when the replay ends and marks the pending walk "walk
+       needed" if no walk credit is free.
+     - ``make model`` (messages), ``+test=exhaust``
+     - not yet run
+   * - S3
+     - BUSY clears while responses formed from the old page tables still sit
+       in the merge FIFOs and output registers, and reach the SM after
+       software has changed the tables.
+     - high
+     - BUSY stays set until every response formed before the command has
+       been accepted by the SM. With drain-first invalidation the case is
+       impossible by construction.
+     - ``make model`` (messages), ``+test=invalidate``
+     - not yet run
+   * - S4
+     - A fill rewrites the entry of a cluster whose way is already valid.
+       Withholding the valid bit cancels nothing, and the rewritten entry
+       survives the invalidation.
+     - high
+     - Drain-first invalidation. No install is in flight while valid bits
+       are cleared, and the case is impossible by construction.
+     - ``make model`` (bank pipeline), ``+test=invalidate`` with each kind in
+       each cycle of an install
+     - not yet run
+   * - S5
+     - New requests keep joining a pending walk on its lowest pages. Walking
+       the lowest unanswered page each time never reaches a higher page, and
+       the request waiting on it starves.
+     - medium
+     - Rotating walk order. After each fill the entry walks the next
+       unanswered page not known invalid, starting after the page it walked
+       last. Every page is then walked within eight walks of a request
+       joining.
+     - ``+test=runs``, ``make model`` (messages)
+     - not yet run
+   * - S6
+     - The plan counted latency to the edge at which the output register
+       loads (9) and not to the edge at which the SM accepts (10). It kept
+       two spare stages where one exists, and taking both gives 12 cycles.
+     - high
+     - Latency counts from accepting edge to accepting edge. It is 10 cycles
+       against the bound of 11, with one spare stage in total.
+     - ``+test=latency`` (FIGURE hit_latency_cycles, every bank)
+     - not yet run
+
+Drain-first invalidation
+------------------------
+
+Drain-first invalidation is a change of the plan, and the cases above
+reviewed it as well. An invalidation holds issue and lets every bank finish
+its lookups, walks, fills and replays before any valid bit is cleared. R8,
+S3 and S4 become impossible by construction, and the stale flag of the plan
+is dropped. Its cost is a drain before each invalidation, which lasts as long
+as the slowest pending walk while requests wait in the coalescer.

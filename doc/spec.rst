@@ -1,0 +1,852 @@
+Tarpon-TLB specification
+========================
+
+Tarpon-TLB translates the virtual addresses of GPU warps into physical pages
+for one processing cluster. A warp request enters at the south end of a
+north-south spine. The coalescer groups its 32 lanes by cluster of eight 4 KB
+pages, and up to four cluster lookups a cycle are broadcast up the spine to
+eight bank partitions. Each bank holds 1,024 cluster entries in four SRAM
+ways. Misses merge per cluster in a bank's pending-walk table and are resolved
+by one walker at the north end, which reads the page tables over AXI4.
+Software programs the page-table bases and starts invalidations over APB.
+The ports, registers and race outcomes are specified in *Tarpon-TLB
+interface*, and this note does not repeat them.
+
+We build the design in ASAP7 at 1.35 GHz (740.74 ps) at SS, 0.63 V, 100 C.
+It has two levels: the hardened bank ``tlb_bank``, placed eight times from one
+abstract, and the top ``tarpon_tlb``. ``NUM_BANKS`` sizes the design. It is 8,
+and 4 is the other accepted value (define ``TARPON_FOUR_BANKS``).
+
+Levels and units
+----------------
+
+Planned cells are hand estimates from the register counts of each unit. They
+are replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+     - Planned cells
+   * - ``tarpon_tlb``
+     - request input
+     - SM request register and skid register at the south edge, bank hash of
+       every lane
+     - 4,000
+   * -
+     - coalescer
+     - four leader stages, one distinct cluster each, recirculation of warps
+       with more than four clusters, spine launch register
+     - 14,000
+   * -
+     - issue
+     - lookup credit counters of every bank, registered launch flag
+     - 1,500
+   * -
+     - response merge
+     - response return register and 8-entry FIFO for each bank, choice of up
+       to four responses a cycle, next and output registers
+     - 7,500
+   * -
+     - walker
+     - 16 walk slots, a 2-entry walk request buffer for each bank, level-3
+       and level-2 caches, AXI4 read manager, fill broadcast with fill credits
+     - 5,000
+   * -
+     - control
+     - APB registers, clock-domain crossing, page-table bases, invalidation
+       sequencer, reset synchronizers
+     - 3,000
+   * -
+     - total
+     -
+     - 35,000
+   * - ``tlb_bank``
+     - lookup queue
+     - 16 entries, up to four writes and one read a cycle
+     - 7,500
+   * -
+     - lookup pipeline
+     - four way SRAMs, valid bits and pseudo-LRU in flops, tag compare
+     - 8,000
+   * -
+     - pending-walk table
+     - 32 entries, CAM on cluster and context, walk state, known-invalid mask
+     - 7,000
+   * -
+     - waiting requests
+     - one 128x64 SRAM holding a linked list for each pending walk
+     - 2,000
+   * -
+     - fill and replay
+     - 2-entry fill buffer, install, replay, walk arbiter
+     - 4,000
+   * -
+     - invalidation
+     - drain, then all, by context (256-set sweep) or by cluster
+     - 1,000
+   * -
+     - response and credits
+     - response register, merge credit counter, credit outputs
+     - 2,500
+   * -
+     - total, each bank
+     -
+     - 32,000 (256,000 for eight)
+
+Address split and entry
+-----------------------
+
+The cluster number C is VA[47:15] (33 bits). The bank select is an invertible
+XOR fold. The tag can therefore omit the bank bits, and an entry fits in one
+64-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Eight banks
+     - Four banks
+   * - bank
+     - C[2:0] ^ C[13:11] ^ C[24:22]
+     - C[1:0] ^ C[11:10] ^ C[21:20]
+   * - set
+     - C[10:3]
+     - C[9:2]
+   * - tag
+     - C[32:11], 22 bits
+     - C[32:10], 23 bits
+
+.. list-table:: Way SRAM word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - run, the pages of the cluster that map from the base
+   * - 8
+     - W, write permission
+   * - 34:9
+     - base physical page PA[37:12]
+   * - 40:35
+     - context
+   * - 62:41
+     - tag at eight banks (bit 63 is zero), 63:41 at four banks
+
+The word is 63 bits at eight banks and 64 at four. Because the valid bits
+and the pseudo-LRU state (three bits a set) are flops, invalidate-all takes
+one cycle.
+
+A pending-walk entry holds the cluster and context, the page that it walked
+last, the known-invalid mask K, the head and tail of its waiting list, and its
+walk state (idle, walk needed, sent, filled). A waiting element holds the warp
+slot, the lane mask, the unanswered pages and the link to the next element.
+
+Hit pipeline and latency
+------------------------
+
+Latency counts from the edge at which the SM request is accepted (valid and
+ready high) to the edge at which the SM accepts the response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+     - Place
+   * - 0
+     - request register (request accepted)
+     - top
+     - south edge, next to the pins
+   * - 1 to 3
+     - leaders 0 to 2
+     - top
+     - south band
+   * - 4
+     - leader 3, spine launch register
+     - top
+     - spine root
+   * - 5
+     - lookup queue input
+     - bank
+     - bank's spine edge
+   * - 6
+     - way SRAMs sample the set
+     - bank
+     -
+   * - 7
+     - hit, bank response register
+     - bank
+     - bank's spine edge
+   * - 8
+     - response return register
+     - top
+     - south band
+   * - 9
+     - output register
+     - top
+     - south edge
+   * - 10
+     - SM accepts the response
+     - outside
+     -
+
+The hit latency is 10 cycles at every bank for a warp whose active lanes touch
+at most four clusters. The bound is 11, which leaves one spare stage in total
+(case S6 of the design review). Each further pass through the coalescer adds
+four cycles.
+
+The spare stage has two possible uses, and only one can be taken:
+
+- a spine register in one direction, for every bank alike, if placement shows
+  that the farthest pair cannot be reached in one cycle,
+- a stage of its own for the credit check, if placed timing misses at edge 4.
+
+Either makes the latency 11. The budgets below leave 48 ps on the lookup hop
+by estimate, and we do not plan on the spare stage.
+
+Each leader stage is a priority pick of the first remaining lane, a 32-to-1
+mux of its 33 cluster bits and 32 equality compares. It is the longest logic
+in the design, about 770 ps at LVT by hand estimate. Its cone needs SLVT and
+is placed first. To keep edge 4 to a leader stage alone, each lane's bank
+is hashed in the request stage and carried with its cluster, and the launch
+waits on a flag registered a cycle earlier. The recirculation select is
+duplicated for each of the four lane groups.
+
+Issue and throughput
+--------------------
+
+The top launches the four lookups of a leader group only when the registered
+flag says that every bank has at least four free lookup credits after four
+have been taken off for every launch that the counters did not yet include.
+That is eight credits in the cycle after a launch and four otherwise. A lookup
+queue overflow is an assertion failure in the bank, and the credit counters
+assert that they never go below zero or above the queue depth.
+
+A warp with four random clusters offers four lookups a cycle. Four random
+lookups reach 3.31 distinct banks of eight on average, below the target of
+3.4. The banks therefore queue their input and the merge queues its responses.
+Each bank takes one lookup a cycle, and the response port takes four a cycle.
+
+- The lookup queue has 16 entries. A bank with a backlog serves one lookup a
+  cycle only if its queue covers the credit loop while freed credits travel
+  back, which takes 8 entries for a loop of 8 cycles. The flag keeps back 8
+  more (4 for the launch and 4 for the launch not yet counted).
+- The merge FIFO has 8 entries for each bank. A bank with a backlog sends one
+  response a cycle only if the FIFO covers the response credit loop of 8
+  cycles.
+
+Both loops are taken as 8 cycles, which covers the loops of the design and a
+spare spine register in each direction. A cycle model of whole-warp issue with
+these depths is in ``model/``. Its figures are to come from that model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Target (lookups a cycle)
+     - Cycle model
+     - Workload run
+   * - 8
+     - 3.4
+     - not yet run
+     - not yet run (``+test=workload``)
+   * - 4
+     - 2.6
+     - not yet run
+     - not yet run (``make bench-four-banks``)
+
+Miss, fill and replay
+---------------------
+
+A lookup that hits answers the pages that the entry's run covers, and its
+other pages go on as a miss in the same pass.
+
+- A miss that matches a live pending-walk entry appends its warp slot, lane
+  mask and unanswered pages to the entry's list. Otherwise it allocates an
+  entry, writes the first element and requests a walk for the lowest
+  unanswered page of that first request.
+- A full pending-walk table or waiting SRAM holds the miss stage, with its
+  still-unanswered pages, until space frees.
+- A bank sends a walk request only when it holds a walk credit. The walker
+  buffers two requests of each bank and pulses ``wk_credit`` as each leaves
+  the buffer.
+- The walker checks its level-3 and level-2 caches, reads 8-byte PTEs (one
+  256-bit beat) for the missing levels and one 64-byte leaf line (two beats).
+  The leaf line gives the run that holds the walked page, its base and W, and
+  the invalid mask.
+- A context whose page-table base has not been written since reset gets a
+  faulted fill at once, and nothing is read. An AXI error response or an
+  invalid upper-level PTE faults the walk. An invalid leaf PTE for the walked
+  page is not a walk fault. The fill then has an empty run and that page set
+  in ``fl_invalid``.
+
+Fills have flow control of their own. Each bank has a 2-entry fill buffer and
+pulses ``fl_credit`` once for each entry that it frees. The walker keeps a
+finished walk in its slot until it holds a fill credit for that bank. The bank
+frees a fill buffer entry when its replay finishes. If the pending-walk entry
+then needs another walk and no walk credit is free, the entry is marked "walk
+needed" and the walk arbiter sends it later. The fill buffer therefore never
+waits for ``wk_credit``, and walks and fills cannot block each other.
+
+A fill installs into the way that holds the cluster, or else the pseudo-LRU
+way, unless the walk faulted or the run is empty. It then replays the waiting
+list at one response a cycle. For each waiting request q with unanswered
+pages U:
+
+#. If the walk faulted, answer q with a translation fault (bitmap 0, fault 1)
+   and drop it.
+#. Otherwise, if ``U & run`` is not zero, answer it with a translation
+   (bitmap ``U & run``, fault = not W).
+#. ``U' = U & ~run``, and the entry's known-invalid mask ``K |= fl_invalid``.
+#. If U' is zero, drop q. If U' is a subset of K, answer a translation fault
+   (bitmap 0) and drop q. Otherwise keep q with U'.
+
+The response's lane mask is always the lookup's whole lane mask. If requests
+remain, the entry walks again for the next unanswered page that is not in K,
+in rotating order starting after the page it walked last (case S5 of the
+design review). Every walk settles at least one page, so every page of a
+request is walked within eight walks of the request joining, however many
+requests join later.
+
+During an install and its replay the lookup pipeline stalls, because the
+replay owns the way SRAMs, the waiting SRAM and the response port. Lookups
+never overtake a fill.
+
+Invalidation
+------------
+
+Invalidation drains first. This replaces the plan's stale flag, which could
+not cancel an install into a way that was already valid, and its early report
+of completion (cases S4 and S3 of the design review, and finding R8).
+
+#. An APB write to INVALIDATE sets BUSY and raises ``issue_hold``. The
+   coalescer launches no new lookups from then on.
+#. When the spine is empty, the sequencer sends ``iv_valid`` to every bank.
+#. Each bank drains its lookup queue, miss stage, pending-walk table with its
+   fills and replays, and its response register. Only then does it clear the
+   matching valid bits (all in one cycle, a context in a 256-set sweep, a
+   cluster in one set) and pulse ``iv_done``.
+#. When every bank is done, the walker, idle by then, flushes both caches.
+#. BUSY clears, and issue resumes, once every response formed before the
+   command has been accepted by the SM (merge FIFOs, next and output
+   registers empty).
+
+No fill, install or walk is in flight while valid bits are cleared, and no
+translation read before the command can reach the SM once BUSY is clear. The
+cost is the drain. An invalidation waits for every pending walk, up to eight
+walks for each entry, each a memory round trip, while requests wait in the
+coalescer.
+
+Protocol models
+---------------
+
+``make model`` runs two models, which are described with their sizes and
+omissions in the model notes. Their findings and the rules their writers had
+to decide are added here once they have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Checks
+     - Result
+   * - messages
+     - banks, walker, invalidation sequencer and SM: every lookup and
+       invalidation completes, no stale entry or translation after BUSY
+       clears, credits never overrun
+     - not yet run
+   * - bank pipeline
+     - one bank cycle by cycle with its tables: install, replay, drain and
+       clear against lookups
+     - not yet run
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area each (um2)
+     - Use
+   * - ``fakeram_256x64``
+     - 32
+     - 16.72 x 42.0
+     - 702.2
+     - four ways in each bank
+   * - ``fakeram7_128x64``
+     - 8
+     - 16.72 x 21.6
+     - 361.2
+     - waiting requests, one in each bank
+   * - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+     - 361.2
+     - walker's level-3 and level-2 caches
+
+The 42 macros cover 26,083 um2. Every pin lies on the west edge on M4, and M1
+to M4 are blocked over the macro. Each macro sits behind a wrapper that holds
+chip enable off while ``scan_en`` is high.
+
+The only timing view is typical (0.7 V, 25 C), with 218 ps clock-to-output and
+50 ps setup and hold. We time the macros with a 10% derate (240 ps and 55 ps),
+and every figure that rests on them is an estimate. That includes the SRAM
+paths and the macro power of 3.0 mW for each 256x64 and 1.8 mW for each
+128x64 macro.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Function mode
+     - Shift mode
+   * - ``clk``
+     - core clock
+     - 740.74 ps
+     - 4 ns from the tester
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 5 ns
+     - 4 ns from the tester
+   * - ``rst_n``
+     - core reset, active low
+     - synchronized to ``clk``
+     - inactive
+   * - ``presetn``
+     - APB reset, active low
+     - synchronized to ``pclk``
+     - inactive
+
+- Uncertainty is 22 ps for setup and 8 ps for hold on every clock and mode.
+- Every register uses a synchronous reset, because no ASAP7 scan flop has an
+  asynchronous one. The reset synchronizers are scan flops too, and a clock
+  must run during reset.
+- In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1, every
+  clock gate is open through its test enable, every SRAM is disabled, and
+  both clocks come from the tester at 250 MHz. A reset is needed after
+  shifting.
+
+The APB to core crossing is a four-phase request and acknowledge that rest at
+zero on both sides, with held command and read data and two-stage
+synchronizers. Each reset is synchronized into the other domain and clears
+both halves of the handshake, so a reset of either domain alone leaves no
+transfer half done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The control block synchronizes it. The top units reset after two
+       ``clk`` edges and the banks two cycles later through the reset
+       pipeline on the spine. Every lookup, walk, response, cache entry and
+       page-table base is lost. The APB half of the crossing is cleared
+       through its synchronizer, and the APB block answers a transfer with
+       ``apb_pslverr`` and no effect until the core is out of reset.
+       ``sm_req_ready`` stays low until every bank is out of reset.
+   * - ``presetn`` alone
+     - The APB registers and the APB half of the crossing reset, and the core
+       half is cleared through its synchronizer. Translation, walks and an
+       invalidation already running go on. A write cut by the reset takes full
+       effect or none.
+   * - both
+     - Both of the above. Their order is free.
+
+No port accepts a transfer while the logic behind it is in reset:
+``sm_req_ready``, ``sm_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low
+during a core reset, and ``apb_pready`` is low during an APB reset. A bank in
+reset pulses no credit, and the top's credit counters reset with it.
+
+The deepest thing a reset must clear is four ``clk`` cycles in the core
+(two-stage synchronizer and two-stage reset pipeline to the banks) and three
+``pclk`` cycles into the APB domain (two-stage synchronizer and the handshake
+register). The minimum length is therefore 64 ``clk`` cycles and 16 ``pclk``
+cycles for each reset (80 ns at the nominal periods), at least four times
+either depth, as *Tarpon-TLB interface* states.
+
+Floorplan
+---------
+
+The top is about 270 um wide and 605 um tall. From south to north:
+
+- South band, 60 um: SM, ``clk``, ``rst_n`` and scan pins along the south
+  edge, request and output registers next to the SM pins, coalescer, issue
+  and response merge. The spine root is where the spine leaves this band.
+  Leader 3's register, which launches the lookups, sits there.
+- Four bank pairs stacked north to south, with plain channels of about 10 um
+  between pairs. The west bank of each pair is placed R0 and the east bank MY,
+  so both face the spine with the same pin order.
+- Spine, 40 um between the bank columns: repeaters of the lookup broadcast,
+  the eight response and walk buses, the fill and invalidation buses, the
+  registers of the walk, fill and invalidation buses at its north end, credit
+  flops and the bank reset pipeline. The clock root is at mid-height.
+- North band, 60 um: walker with its two SRAMs, control, and the AXI, APB,
+  ``pclk`` and ``presetn`` pins on the north edge.
+
+Bank outline
+~~~~~~~~~~~~
+
+Utilization is counted as standard cells, taps and macros over the bank's
+core area on the routed bank, and the target is 62%. We take the average cell
+area from the kit's LEF (``asap7sc7p5t_28_L_1x_220121a``, rows 0.27 um). The
+scan flop ``SDFHx1`` is 1.35 x 0.27 um (0.365 um2). The mean of 27 common
+logic cells (inverters, buffers, two- and three-input gates, AOI and OAI,
+XOR, half adder) is 0.086 um2. The bank's registers are about 6,000 of its
+32,000 cells, and with 19% scan flops the average is 0.139 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - 32,000 cells at 0.139 um2
+     - 4,440
+   * - with 15 to 20% for scan, clock tree, repair and SRAM hold buffers
+     - 5,110 to 5,330
+   * - four 256x64 and one 128x64 macro
+     - 3,170
+   * - taps, about five a row on 422 rows
+     - 60
+   * - total
+     - 8,340 to 8,560
+   * - core area at 62%
+     - 13,450 to 13,810 (116 to 117.5 um square)
+
+The plan's 114 um (12,996 um2) holds for an average of 0.126 to 0.131 um2 a
+cell, which a netlist rich in inverters and two-input gates reaches. The
+outline is fixed from the first synthesis, as the flow notes derive it, and
+the top follows it. Each um of bank side adds 2 um to the top's width and
+4 um to its height.
+
+Inside the bank, the four way SRAMs form a 2 x 2 block at the outer edge,
+placed MY so that their pins face the spine. The block is 43.4 x 84 um,
+including a 10 um channel between its columns. The channel takes no cells
+and carries the escape of the outer column's 278 signal pins from M4 to M5
+and M6. The waiting SRAM sits above the outer column, in the 30 um that the
+block leaves. The lookup queue and the response register sit at the spine
+edge, and the tag compare lies between.
+
+Top outline
+~~~~~~~~~~~
+
+- Width: two banks, 40 um of spine and 1 um at each edge, 270 um with a
+  114 um bank.
+- Height: two bands of 60 um, four banks and three channels of 10 um, 606 um
+  with a 114 um bank.
+- South band: about 27,000 planned cells, 45% of them registers, about
+  6,700 um2 after growth, 41% of its 16,200 um2. The space goes to the routing
+  of the 1,196-bit request through four leader stages.
+- North band: about 8,000 cells and two SRAMs, about 13% filled. Its height
+  keeps the clock root at mid-height between the two port edges.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Pitch
+   * - top, south
+     - 1,564 (SM ports, ``clk``, ``rst_n``, scan)
+     - M5
+     - 0.17 um over 270 um, a pin every 3.6 tracks
+   * - top, north
+     - 405 (AXI, APB, ``pclk``, ``presetn``)
+     - M5
+     - 0.67 um
+   * - bank, spine edge
+     - 575
+     - M4
+     - 0.2 um over 114 um, a pin every 4 tracks
+
+The bank's pins are grouped by interface in the order of the spine buses,
+from the lookups at the north end of the edge to the clock and reset at the
+south end.
+
+Spine
+~~~~~
+
+The spine carries the most wires near its south end. Vertical signal layers
+in 40 um give 833 M5 tracks and 625 M7 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+     - Layer
+   * - lookup broadcast (four lookups, four valid bits for each bank)
+     - 372
+     - M7
+   * - responses, eight banks
+     - 592
+     - M5
+   * - walk requests, eight banks (north of their banks)
+     - 384
+     - M5
+   * - fill and invalidation, shared, with valids and done
+     - 108
+     - M7
+   * - credits, reset, scan hops
+     - about 60
+     - M3
+
+Between the south band and the first pair M5 carries 592 wires (71%) and M7
+372 (60%). Between the first and second pairs, the section with the most
+wires, M5 carries about 540 (65%) and M7 about 460 (74%). The rest of the
+tracks hold the straps and the via stacks of the repeaters.
+
+Clock tree
+----------
+
+- ``clk`` enters at the south edge and runs unloaded up the spine to a root
+  at mid-height.
+- Branches of equal length feed the south port registers, the north port
+  registers and the four bank pairs. The wire share of a branch does not
+  scale with the corner, so port-register skew holds at SS and FF (finding
+  R12).
+- Each bank's clock pin is fed early by that bank's insertion delay, so that
+  flops in both levels see the same arrival. The insertion delay is taken
+  from the routed bank.
+- SRAM clock pins join the register tree.
+- ``pclk`` enters at the north edge and has a small tree of its own in the
+  north band (APB block, its half of the crossing, and scan chain 32).
+
+Layers and power
+----------------
+
+- The bank routes signals on M1 to M6 and has its power pins on M6. The top
+  routes signals up to M7 and carries power on M8 and M9.
+- Bank grid: M1 and M2 rails, M5 and M6 straps a few um apart.
+- Top grid: the same in its own regions, M7 straps over the banks, M8 and M9
+  straps fed by bumps on M9 at a 40 um pitch per rail.
+
+The static IR drop limit is 3% per rail (18.9 mV at 0.63 V), shared as 0.5%
+(3.15 mV) in the bank and 2.5% (15.75 mV) at the top. The bank's own drop is
+small because it feeds its cells from M6 pins over nearby M5 straps. The top
+carries the bump-to-bank path and the way-SRAM blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current at 0.63 V (mA)
+   * - one 256x64 macro
+     - 3.0
+     - 4.76
+   * - one 128x64 macro
+     - 1.8
+     - 2.86
+   * - macros of one bank
+     - 13.8
+     - 21.9
+   * - all 42 macros
+     - 114
+     - 181
+
+A way block draws 12 mW over 43.4 x 84 um (3.3 W/mm2). The top's sources are
+therefore pad-sized regions on the M9 straps, with bumps over the way blocks.
+Cell power comes from the workload run's activity at sign-off.
+
+Vt mix
+------
+
+LVT is the default at both levels. SLVT goes only on paths that miss with
+LVT, first the leader cone and the SM input cone. SLVT cells are at most 35%
+of each level's cells.
+
+Timing budgets
+--------------
+
+Budgets count from the mean clock arrival at the registers, with 5% OCV early
+and late on cells and nets and 10% on the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition and ports
+     - Clock
+     - Outside (in and out)
+     - Left inside, after uncertainty
+   * - top, SM ports
+     - ``clk``
+     - 480 ps
+     - 238.7 ps
+   * - top, walk port
+     - ``clk``
+     - 300 ps
+     - 418.7 ps
+   * - top, APB
+     - ``pclk``
+     - 2.5 ns
+     - 2,478 ps
+   * - both levels, scan ports in shift mode
+     - tester, 4 ns
+     - 1 ns
+     - 2,978 ps
+   * - bank, lookups (from the spine root) and reset (from the reset
+       pipeline in the spine)
+     - ``clk``
+     - 350 ps in
+     - 368.7 ps
+   * - bank, other inputs (fills, invalidation, ``rs_credit``, ``wk_credit``)
+     - ``clk``
+     - 420 ps in
+     - 298.7 ps
+   * - bank, every output
+     - ``clk``
+     - 420 ps out
+     - 298.7 ps
+
+Every SM input goes straight into a flop through one buffer, and every SM
+output comes straight from a flop. The tightest SM input is ``sm_rsp_ready``,
+which drives the clock-gate enables of the output and next registers through
+two buffer levels. With the gate's 50 ps setup at SS that takes about 120 ps
+of the 238.7 ps by hand estimate. The raw ``axi_arready`` enters only the next
+state of ``axi_arvalid`` and of the address register.
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+The lookups launch at edge 4 from the spine root and must reach the bank's
+input register at edge 5. We take the worst pin position, at the north end of
+the north pair, 486 um up the spine and 20 um across, about 0.51 mm. The band
+buses run the same length plus their depth into the band, about 0.53 mm.
+
+We estimate repeated-wire delay from the platform's layer values (M5
+19.3 ohm/um and 0.172 fF/um, M6 11.9 and 0.176, M7 12.5 and 0.147) and the
+SS table of ``BUFx12f`` (0.39 ps/fF drive, 2.3 fF input, 22 ps intrinsic),
+with Elmore delay, optimally spaced repeaters and no coupling. That gives
+about 440 ps/mm on M5, 360 on M6 and 330 on M7, at a spacing of 135 to
+180 um. These are estimates. We budget 450 ps/mm on M5 and M6 and 350 ps/mm
+on M7 until placed timing replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ps
+     - Lookups, root to bank
+     - Band to bank
+     - Bank to band
+   * - clock-to-output, ``SDFHx1`` at SS
+     - 90
+     - 90
+     - 90
+   * - bank, register to pin
+     -
+     -
+     - 40
+   * - spine wire
+     - 179 (0.51 mm, M7)
+     - 239 (0.53 mm, M5)
+     - 239 (0.53 mm, M5)
+   * - 5% OCV on the data path
+     - 13
+     - 16
+     - 18
+   * - 5% OCV on the unshared clock paths (about 200 ps each)
+     - 20
+     - 20
+     - 20
+   * - bank, pin to register
+     - 40
+     - 40
+     -
+   * - setup
+     - 25
+     - 25
+     - 25
+   * - uncertainty
+     - 22
+     - 22
+     - 22
+   * - total
+     - 389
+     - 452
+     - 454
+   * - slack in 740.7
+     - 352
+     - 289
+     - 287
+
+The budgets split each path at the bank pin:
+
+- For lookups, the top reaches the pin at 302 ps against the 350 ps budget
+  (48 ps margin). The bank then has 368.7 ps for about 67 ps of work.
+- For the band's inputs, the top reaches the pin at 365 ps against 420 ps
+  (55 ps margin). The bank has 298.7 ps for about 67 ps.
+- For the bank's outputs, the bank reaches the pin at 137 ps against its
+  298.7 ps, and the top needs about 296 ps of its 420 ps after the pin.
+
+The top's side of the spine is the tight part, which is why the bank gets
+only a buffer between each pin and its register. A bank of 125 um puts the
+farthest pin 0.55 mm from the root and 0.57 mm from the band, which leaves
+33 ps on the lookups and 36 ps on the band's inputs. The minimum budgets are
+zero, so the bank repairs hold on its own side of each pin.
+
+Inside the bank, the SRAM read at edge 6 leaves 740.7 - 22 - 240 - 25 = 454
+ps, less OCV, for the tag and context compare, the run and page check, the
+way select and the response register.
+
+Figures to be measured
+----------------------
+
+First synthesis and placement runs of the current RTL have been made, and
+their figures go into the run table with their records. Later stages have
+not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target or plan
+     - Result
+   * - cells, top, synthesis
+     - 35,000 planned
+     - first run made, figure in the run table
+   * - cells, bank, synthesis
+     - 32,000 planned
+     - first run made, figure in the run table
+   * - bank outline and utilization, routed
+     - 114 um, 62%
+     - to be measured
+   * - placed WNS at SS, bank
+     - not negative
+     - first run made, figure in the run table
+   * - placed WNS at SS, top
+     - not negative
+     - to be measured
+   * - SLVT share, each level
+     - at most 35%
+     - to be measured
+   * - bank clock insertion delay
+     -
+     - to be measured
+   * - port-register skew at SS and FF
+     - 5% of the period or 30 ps
+     - to be measured
+   * - static IR drop, bank plus top, each rail
+     - 3%
+     - to be measured
+   * - hit latency, worst bank (``+test=latency``)
+     - 10 planned, at most 11
+     - not yet run
+   * - hit lookups a cycle (``+test=workload``)
+     - at least 3.4
+     - not yet run
