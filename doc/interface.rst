@@ -52,7 +52,8 @@ A core reset (``rst_n`` alone) has these effects:
   lost, and every translation cache entry becomes invalid. The page-table
   bases become unwritten, so a context must be programmed again before it can
   translate.
-- ``sm_req_ready`` is low from the second ``clk`` edge after ``rst_n`` falls
+- ``sm_req_ready`` is low from the third ``clk`` edge after ``rst_n`` falls,
+  the edge at which the request register is first held in reset,
   until at least three cycles after the synchronized reset ends. Requests
   accepted in the two cycles before the reset is synchronized are dropped
   without a response. ``sm_rsp_valid`` is zero during the reset.
