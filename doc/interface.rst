@@ -367,7 +367,8 @@ The walker keeps two direct-mapped caches of 128 entries, tagged with the
 context: one of level-3 entries (the level-2 table base, keyed by VA[47:30])
 and one of level-2 entries (the leaf table base, keyed by VA[29:21] and
 above). A walk that hits the level-2 cache reads only the leaf line. The
-caches are filled from completed walks and flushed by every invalidation.
+caches are filled as each valid level-3 or level-2 entry arrives and are
+flushed by every invalidation.
 They are not kept coherent with memory or with the page-table base registers:
 software must invalidate after it changes a page-table entry or a base.
 
@@ -477,9 +478,10 @@ Races and outcomes
    * - A write to PT_BASE while walks of that context are in flight
      - A walk uses the old or the new base; the order is free.
    * - An APB access and ``rst_n``
-     - The access completes with ``apb_pslverr`` and no effect if it had not
-       been executed by the core before the core reset; otherwise it completes
-       normally.
+     - The access completes with ``apb_pslverr``, or normally if the core
+       answered it before the reset. Either way the reset clears whatever it
+       wrote. An access that starts within three ``pclk`` cycles after
+       ``rst_n`` rises can still get ``apb_pslverr``.
    * - An APB write and ``presetn``
      - The write takes full effect or none.
 

@@ -1,0 +1,52 @@
+// Two-entry walk request buffer of one bank.
+module tarpon_walk_buffer #(
+  parameter int WIDTH = 47
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  logic [1:0][WIDTH-1:0] entry;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic [1:0]            count;
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (push)
+      entry[write_pointer] <= push_data;
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+    end else begin
+      if (push)
+        write_pointer <= ~write_pointer;
+      if (pop)
+        read_pointer <= ~read_pointer;
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  assign head_valid = count != 2'd0;
+  assign head_data = entry[read_pointer];
+
+  // CHECKS
+  // The bank holds one credit per entry, so a push into a full buffer is a credit fault.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count == 2'd2));
+      assert (!(pop && count == 2'd0));
+    end
+  end
+
+endmodule
