@@ -422,7 +422,9 @@ launched before the command is answered, every walk finishes, and only then
 do the banks clear the matching entries (all, those of one context, or that of
 one cluster and context 0 to 63). The walker then flushes both caches. BUSY
 clears once every response formed before the command has been taken by the
-SM. After BUSY clears, no response carries a translation read before the
+SM. A cluster invalidation can also clear, in each bank other than the
+cluster's own, the one entry of another cluster that shares its tag, set and
+context. That costs a walk and is otherwise invisible. After BUSY clears, no response carries a translation read before the
 command, and a lookup of an invalidated entry walks again.
 
 Scan
