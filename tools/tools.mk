@@ -1,0 +1,28 @@
+# THREADS
+THREADS := 8
+
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR_TOOL := laypnr
+PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -effort high
+
+# SIMULATION AND EQUIVALENCE
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# PICTURES
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+
+TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+
+# LAYOUT CHECKS
+CHECK_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# SIMULATION RUNS
+# $(call SIM_RANDOM_START,SEED): the design starts from random register contents drawn from SEED.
+SIM_RUN = $(SIM_TOOL) sim
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module tarpon_tlb
