@@ -1,0 +1,25 @@
+{
+  "top": "tlb_bank",
+  "files": ["rtl/tarpon_pkg.sv", "rtl/lib/*.sv", "rtl/bank/*.sv", "rtl/tlb_bank.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.74074, "target_ns": 0.74074}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tarpon_tb",
+    "files": ["rtl/top/*.sv", "rtl/walker/*.sv", "rtl/control/*.sv", "rtl/tarpon_walker.sv",
+              "rtl/tarpon_control.sv", "rtl/tarpon_tlb.sv",
+              "tb/tarpon_tb_pkg.sv", "tb/tarpon_axi_memory.sv", "tb/tarpon_tb.sv"],
+    "inc": ["tb"],
+    "instance": "dut.u_bank[0]",
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tarpon_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/tlb_bank_func.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,266 @@
+Floorplan, power grid and budgets
+=================================
+
+Tarpon-TLB is laid out in two levels. The bank ``tlb_bank`` is hardened once and
+placed eight times from one abstract, four times in R0 on the west side of the
+spine and four times mirrored (MY) on the east side. The top ``tarpon_tlb`` holds
+the request and response logic in a south band, the spine between the two bank
+columns, and the walker and control block in a north band. This note derives the
+outlines, the power grid and the port budgets. Figures that rest on the SRAMs'
+typical-only timing view, which is derated by 10%, are estimates.
+
+Bank outline
+------------
+
+We size the bank from its first full synthesis. The standard-cell area is
+allowed 20% of growth for scan flops, clock tree, repair and SRAM hold buffers,
+and the outline is chosen for 62% utilization, counted as standard cells, taps
+and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells at synthesis (plan 32,000)
+     - 37,499, of which 9,092 flops
+   * - Standard-cell area at synthesis
+     - 5,703 um2
+   * - With 20% growth
+     - 6,843 um2
+   * - SRAMs (4 x 16.72 x 42.0, 1 x 16.72 x 21.6)
+     - 3,170 um2
+   * - Taps (1,772 cells)
+     - 52 um2
+   * - Core needed at 62%
+     - 16,234 um2, 127.41 um square
+   * - Core chosen
+     - 127.44 x 127.44 um (16,241 um2)
+   * - Die
+     - 129.60 x 129.60 um
+
+The core margin of 1.08 um is four rows and twenty sites, so the core needs no
+snapping. Both die sides are multiples of 4.32 um, the common multiple of the row
+height and the M4, M6 and M7 track pitches, so a mirrored copy keeps the same
+pin tracks at the top. The bank is larger than the plan's 114 um because
+synthesis gives 17% more cells than planned. Placement has taken 16.1% of the
+growth allowance (scan flops alone add 11%), which leaves about 4 points for the
+clock tree and hold buffers.
+
+Bank floorplan
+--------------
+
+The spine is on the bank's east edge in R0. Data flows from the pins on that edge
+through the lookup queue to the way SRAMs at the outer (west) edge, and the hit
+compare and the response register lie between them.
+
+- The four way SRAMs form a 2 x 2 block in the south-west corner, flush with the
+  core edge. They are placed MY, so their pins, which are on the west edge of
+  the macro, face east towards the logic.
+- Ways 0 and 1 stand in the inner column, ways 2 and 3 in the outer column. The
+  outer column's pins face a 10.06 um channel that carries their wires north and
+  over the inner column on M5 and M6. The channel is a placement blockage and
+  has no rows.
+- The waiting SRAM stands on top of the outer column, also MY, so its pins face
+  the open area above the inner column.
+- SRAM origins are snapped to 0.432 um, which puts their M4 pins on the M4
+  tracks. Every SRAM has a 2 um keep-out in which no row, and so no cell, lies.
+- All 575 signal pins are on the east edge on M4, 0.144 um apart, in the order
+  of the spine buses from north to south: lookup, response, walk, fill,
+  invalidate, scan, then clock and reset. Each bus runs from bit 0 up, with a
+  2 um gap between groups. The top lays its spine buses in the same order.
+
+Top outline and floorplan
+-------------------------
+
+The top follows from the bank outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Width: 2 x 2.16 margin + 2 x 129.60 banks + 69.12 spine
+     - 332.64
+   * - Height: 2 x 2.16 margin + 60.48 south band + 4 x 129.60 banks + 3 x 10.80 channels + 60.48 north band
+     - 676.08
+
+The top is 23% wider and 12% taller than the plan's 270 by 605 um, because the
+bank and the spine are larger than planned.
+
+- Banks 2p and 2p+1 form pair p, counted from the south. The west bank is R0
+  and the east bank MY, so both present the same pin order to the spine.
+- The channels between pairs are 10.80 um, below the limit of 12 um. They are
+  plain: placement blockages with no rows, also across the spine at that
+  height.
+- The spine is 69.12 um wide. It holds the broadcast repeaters, the per-bank
+  response and walk buses, the credit flops and the reset pipeline, and in
+  practice also the merge FIFOs, which placement puts beside their banks. At
+  38.88 um, close to the plan's 40 um, a global route of the placed top found
+  4,727 nets crossing the spine's mouth for 4,538 tracks; at 69.12 um it
+  routes without overflow.
+- The south band holds the request input, the coalescer, the issue logic and
+  the response merge. The SM pins are on the south edge on M5, 0.096 um apart,
+  from the west corner to the east side of the spine: scan inputs, request,
+  clock, reset and scan enable, response, scan outputs. The response group so
+  lies under the spine, next to the merge logic that feeds its output flops.
+- The north band holds the walker, its two SRAMs and the control block. The
+  SRAMs stand against the north edge on either side of the spine, pins towards
+  the middle. The AXI and APB pins are on the north edge.
+
+At synthesis the top has 77,181 cells (plan 35,000), of which 23,766 are
+flops, with 12,802 um2 of standard cells. The bands and the spine offer
+71,270 um2 of rows, of which the placed cells take 16,371 um2 (23%).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Bank
+     - Top
+   * - M1, M2
+     - rails 0.018 um on every row
+     - the same, in the bands and the spine
+   * - M5
+     - VDD and VSS straps 0.12 um, 0.072 apart, pair pitch 4.32 um
+     - the same
+   * - M6
+     - straps 0.288 um, 0.096 apart, pair pitch 4.32 um; these are the bank's supply pins
+     - the same
+   * - M7
+     -
+     - straps 0.544 um, pair pitch 8.64 um, over the banks onto their M6 pins
+   * - M8, M9
+     -
+     - straps 1.6 um, pair pitch 20.16 um, so that bumps at 40 um per rail land on every other pair
+
+The SRAMs' supply pins run on M4 across the macro and are joined to the M5
+straps that pass over it. In the bank the straps take 7% of the M5 tracks and
+16% of M6. The bank's cells are never more than 2.16 um of rail from an M5
+strap, which keeps its share of the static drop small against the 0.5% it is
+given. Vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and
+between M8 and M9 of 0.114 um, to meet the via spacing rules. Static IR drop has
+not been analysed yet; the supply sources come with the bump plan.
+
+Port budgets
+------------
+
+The top's budgets are the specification's: SM ports 480 ps in and out, walk
+port 300 ps, APB 2.5 ns on ``pclk``, and 1 ns on every port in shift mode, each
+with a BUFx2 driver and a 5 fF load, counted from the mean clock arrival.
+
+The bank's budgets follow from the spine. In the placed top, a bus that runs the
+whole spine from a band's register to the far pair arrived at the bank pin
+518 ps after the clock in the first placed top (lookup cluster bits to bank 6:
+53 ps clock to output and 465 ps of repeated wire over about 480 um, some
+100 ps per 100 um at SS with the 5% derate). The plan put the lookup launch
+register at the spine root, which would halve that run, but placement keeps it
+next to the leader logic in the south band. We therefore give every spine bus
+540 ps on the top's side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Budget
+     - Reason
+   * - Inputs ``lk_*``, ``fl_*``, ``iv_*``, ``rs_credit``, ``wk_credit``
+     - 540 ps
+     - a whole spine run; the bank keeps 178 ps for its input logic
+   * - Outputs ``rs_*``, ``wk_*``, ``lk_credit``, ``fl_credit``, ``iv_done``
+     - 540 ps
+     - a whole spine run to the far band; the bank's outputs come from flops
+   * - ``rst_n``
+     - 200 ps
+     - the top's last reset stage must stand beside each pair, because the bank
+       needs the rest of the cycle to spread the reset to 9,100 flops
+   * - All ports in shift mode
+     - 1 ns
+     - as at the top
+
+With the reset at 540 ps the bank missed by 116 ps on its reset tree, which set
+the 200 ps.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode (``constraints/LEVEL_func.sdc`` and
+``LEVEL_shift.sdc``), in ps and fF. The functional mode holds ``scan_en`` at 0
+and the shift mode at 1, with both clocks at 4 ns from the tester. Every mode
+has the 22 ps setup and 8 ps hold uncertainty, 5% early and late derates on
+cells and nets, and 10% on the SRAMs' delays and checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Where
+     - Reason
+   * - ``set_max_delay 740 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n``, ``presetn``
+     - top, both modes
+     - asynchronous reset pins into two-flop synchronizers
+   * - The same between ``clk`` and ``pclk`` both ways
+     - top, both modes
+     - the APB handshake's synchronized levels and its held command and response
+   * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
+     - both levels, functional mode
+     - the chains carry data only with ``scan_en`` high
+
+The bank's timing views are written from the functional SDC without the port
+driver, one corner in each session.
+
+Scan and threshold voltage
+--------------------------
+
+Synthesis maps flops to DFFHQN cells only (DFFHQx4 has no scan twin) and keeps
+SDFH and ICG cells out. After the power grid every flop is replaced by its SDFH
+twin with its scan enable on ``scan_en``, so placed timing includes the scan
+multiplexer. Clock gates are the RTL's ICG instances with their test enable on
+``scan_en``. The chains are stitched by location after placement.
+
+Synthesis and repair may use LVT and SLVT cells. The SLVT share is checked
+against 35% at each level after placement.
+
+Placed results
+--------------
+
+At SS with scan flops, clock gates, the derates and the uncertainty, with ideal
+clocks and placement parasitics, timed again from the saved databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - SLVT cells
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - ``tlb_bank``
+     - 60.6%
+     - 3.2%
+     - +15.4 ps
+     - 0
+     - +10.5 ps
+   * - ``tarpon_tlb``
+     - 72% of the core with the banks
+     - 16.6%
+     - -22.7 ps
+     - -1.49 ns
+     - +4.7 ps
+
+Both levels meet the placed target of -37 ps. The top's 191 failing endpoints
+are SM outputs, ``sm_req_ready`` and the walker's ``fl_install``; the top RTL
+was still changing, and the same flow gave +22.3 ps on the netlist before. A
+global route of each placed level (``make route-probe-LEVEL``) finishes
+without overflow. The paths through
+the SRAMs are estimates. In an earlier placement of the top the invalidation
+cluster reached banks 0 and 1 at 616 ps and the lookup bus reached bank 7 at
+582 ps, beyond the 540 ps budget; the top still met timing through the banks'
+timing views, because the banks take these buses into flops, but the budget
+holds only once those buses get a spine register or the bank keeps its input
+paths that short. ``make checks`` holds both placed levels to the floorplan,
+scan, utilization, channel and SLVT targets.

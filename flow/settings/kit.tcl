@@ -1,0 +1,58 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# CELL LIBRARIES
+# LVT is read first, so it gives the flops, ties and clock buffers.
+set vt_flavors {LVT SLVT}
+set cell_groups {AO INVBUF OA SIMPLE SEQ}
+foreach lib_corner {SS FF TT} {
+  set cell_libs($lib_corner) {}
+  foreach vt $vt_flavors {
+    foreach group $cell_groups {
+      lappend cell_libs($lib_corner) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]] 0]
+    }
+  }
+}
+
+# SRAM MACROS
+# Their only view is typical, so every corner reads it and the SDC derates it by 10%.
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+set sram_libs [lmap name $sram_masters { string cat $lib_dir/$name.lib }]
+set sram_lefs [lmap name $sram_masters { string cat $lef_dir/$name.lef }]
+
+# LAYOUT VIEWS
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+
+# CELL CHOICE
+# Fractional drives are barred as the platform does, for pin access. DFFHQx4 has no scan
+# twin, and no scan flop has an asynchronous reset, a low-active clock or a latch. Synthesis
+# maps no scan flop or clock gate of its own; layout may resize the scan flops it swapped in.
+set barred_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  SDFL* ICG*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+}
+set synth_dont_use [concat $barred_cells SDFH*]
+set layout_dont_use $barred_cells
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# SCAN FLOPS
+# Each plain flop that synthesis may choose and its scan twin, pin for pin.
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}

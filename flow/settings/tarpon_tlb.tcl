@@ -1,0 +1,68 @@
+# DESIGN
+set top_module tarpon_tlb
+set func_sdc constraints/tarpon_tlb_func.sdc
+set bank_master tlb_bank
+set block_lefs [list build/flow/tlb_bank/tlb_bank.lef]
+set block_libs [list build/flow/tlb_bank/tlb_bank_$corner.lib]
+
+# FLOORPLAN
+# The die follows from the bank's outline: two bank columns beside the spine, four pairs
+# between the bands. Widths are whole sites and multiples of 4.32 um, heights whole rows and
+# multiples of the M4 pitch, so the core needs no snapping and bank pins sit on the top's tracks.
+set core_margin 2.16
+set spine_width 69.12                     ;# 38.88 and 60.48 left the global route short of tracks
+set pair_channel 10.8                    ;# plain, so at most 12
+set macro_halo 2.0
+set south_band 60.48
+set north_band 60.48
+
+set lef [open [lindex $block_lefs 0]]
+regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read $lef] -> bank_width bank_height
+close $lef
+set die_width [expr {2 * $core_margin + 2 * $bank_width + $spine_width}]
+set die_height [expr {2 * $core_margin + $south_band + 4 * $bank_height + 3 * $pair_channel + $north_band}]
+
+# The walker's two SRAMs stand against the north edge on either side of the spine, pins inward.
+set walker_sram fakeram7_128x64
+
+# PINS
+# SM ports on the south edge and the walk and APB ports on the north edge, on M5 tracks, each
+# edge's groups in order from west to east.
+set pin_layer M5
+set south_pins {
+  scan_in      {scan_in}
+  request      {sm_req_valid sm_req_ready sm_req_ctx sm_req_warp sm_req_mask sm_req_vpn}
+  clock        {clk rst_n scan_en}
+  response     {sm_rsp_valid sm_rsp_ready sm_rsp_warp sm_rsp_mask sm_rsp_ppn sm_rsp_bitmap sm_rsp_fault}
+  scan_out     {scan_out}
+}
+set north_pins {
+  walk_address {axi_arvalid axi_arready axi_arid axi_araddr axi_arlen axi_arsize axi_arburst}
+  walk_data    {axi_rvalid axi_rready axi_rid axi_rresp axi_rlast axi_rdata}
+  apb_clock    {pclk presetn}
+  apb          {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
+}
+set pin_gap 2.0
+
+# TAPS
+set tap_distance 25
+set row_min_width 14
+
+# POWER GRID
+# M1 and M2 rails with M5 and M6 straps in the bands and the spine, M7 straps over the banks to
+# their M6 pins, and M8 and M9 straps for the supply above everything.
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
+set m7_strap {width 0.544 spacing 0.192 pitch 8.64 offset 2.16}
+set m8_strap {width 1.6 spacing 1.0 pitch 20.16 offset 4.32}
+set m9_strap {width 1.6 spacing 1.0 pitch 20.16 offset 4.32}
+set grid_pin_layer M9
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,18 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+bank_outline_125,tlb_bank,place,41.6,0,11.2,-,-,9631,outline 125.28 um from partial RTL; utilization 66.8% on the first full RTL
+bank_outline_130,tlb_bank,place,47.6,0,10.4,-,-,9879,outline 129.6 um; utilization 60.6%
+bank_reset_540,tlb_bank,place,-116.3,-180024,10.5,-,-,9846,every spine port and rst_n at 540 ps; reset tree misses
+bank_reset_200,tlb_bank,place,14.8,0,10.5,-,-,9846,spine ports at 540 ps and rst_n at 200 ps
+top_first_place,tarpon_tlb,place,-173.5,-36638,4.7,-,-,148852,first top placement with the 129.6 um bank abstract
+top_port_strip_all,tarpon_tlb,place,-616.9,-371305,14.1,-,-,-,SM and walk port flops and clock gates held in edge strips
+top_port_strip_outputs,tarpon_tlb,place,-279.0,-89894,16.5,-,-,-,only output flops and clock gates held in edge strips
+top_no_strip,tarpon_tlb,place,-214.6,-71389,9.0,-,-,-,strips removed; the flow keeps this
+top_spine_38,tarpon_tlb,place,-82.1,-14981,6.7,6660 edges,-,-,spine 38.88 um; global route probe: 4727 nets across the spine mouth for 4538 tracks
+top_spine_60,tarpon_tlb,place,-111.8,-15365,9.4,9 edges,-,-,spine 60.48 um
+top_spine_69,tarpon_tlb,place,-20.7,-330,9.8,0,-,-,spine 69.12 um; the flow keeps this
+bank_place,tlb_bank,place,15.4,0,10.5,0,-,9845,37499 cells at synthesis; timed again from the saved database; the current bank
+top_effort_normal,tarpon_tlb,place,-55.4,-20617,10.3,-,-,-,77154 cells; router's tool at its normal effort
+top_effort_high,tarpon_tlb,place,-32.5,-3753,4.7,-,-,-,same netlist at high effort; the flow keeps this
+top_sm_pins_edge,tarpon_tlb,place,-40.7,-1275,8.8,-,-,-,77230 cells; SM pins over the whole south edge 0.144 um apart
+top_sm_pins_spine,tarpon_tlb,place,22.3,0,5.7,0,-,-,same netlist; SM pins 0.096 um apart ending at the spine's east side; the flow keeps this
+top_place,tarpon_tlb,place,-22.7,-1487,4.7,0,-,-,77191 cells; timed again from the saved database; the current top
