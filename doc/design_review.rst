@@ -151,7 +151,7 @@ the run or check that covers it has passed.
        when the flag was computed. The queue has 16 entries so that the
        reserve costs no throughput. An overflow is an assertion in the bank.
      - ``+test=exhaust`` (consecutive warps on one bank), credit assertions in
-       every run, ``make model`` (messages)
+       every run, ``make model`` (bank pipeline, credit configuration)
      - not yet run
    * - S2
      - Fills have no flow control, while a replay of a long waiting list can
@@ -163,7 +163,7 @@ the run or check that covers it has passed.
        walk in its slot until it holds a fill credit. The bank frees its fill
        buffer entry when the replay ends and marks the pending walk "walk
        needed" if no walk credit is free.
-     - ``make model`` (messages), ``+test=exhaust``
+     - ``make model`` (bank pipeline, table configuration), ``+test=exhaust``
      - not yet run
    * - S3
      - BUSY clears while responses formed from the old page tables still sit
@@ -194,7 +194,7 @@ the run or check that covers it has passed.
        unanswered page not known invalid, starting after the page it walked
        last. Every page is then walked within eight walks of a request
        joining.
-     - ``+test=runs``, ``make model`` (messages)
+     - ``+test=runs``, ``make model`` (bank pipeline, walk-order configuration)
      - not yet run
    * - S6
      - The plan counted latency to the edge at which the output register

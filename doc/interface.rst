@@ -52,10 +52,10 @@ A core reset (``rst_n`` alone) has these effects:
   lost, and every translation cache entry becomes invalid. The page-table
   bases become unwritten, so a context must be programmed again before it can
   translate.
-- ``sm_req_ready`` is low from the third ``clk`` edge after ``rst_n`` falls,
-  the edge at which the request register is first held in reset,
-  until at least three cycles after the synchronized reset ends. Requests
-  accepted in the two cycles before the reset is synchronized are dropped
+- ``sm_req_ready`` is sampled low from the fourth ``clk`` edge after ``rst_n``
+  falls, which is also the first edge at which the request and skid registers
+  are held in reset, until at least three cycles after the synchronized reset
+  ends. Requests taken at the three edges before are dropped
   without a response. ``sm_rsp_valid`` is zero during the reset.
 - ``axi_arvalid`` and ``axi_rready`` are low during the reset. The walk port's
   subordinate must be reset by the same ``rst_n``, because read data still owed
@@ -421,8 +421,10 @@ BUSY clears, and requests taken meanwhile wait in the coalescer. Every lookup
 launched before the command is answered, every walk finishes, and only then
 do the banks clear the matching entries (all, those of one context, or that of
 one cluster and context 0 to 63). The walker then flushes both caches. BUSY
-clears once every response formed before the command has been taken by the
-SM. A cluster invalidation can also clear, in each bank other than the
+clears once the whole response path, from the bank response registers to the
+output register, is empty after the last bank has finished and the caches are
+flushed. So every response formed before or during the drain has been taken
+by the SM. A cluster invalidation can also clear, in each bank other than the
 cluster's own, the one entry of another cluster that shares its tag, set and
 context. That costs a walk and is otherwise invisible. After BUSY clears, no response carries a translation read before the
 command, and a lookup of an invalidated entry walks again.
