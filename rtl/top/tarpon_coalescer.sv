@@ -2,7 +2,7 @@
 module tarpon_coalescer
   import tarpon_pkg::*;
 #(
-  parameter int LANE_GROUPS = 4
+  parameter int LANE_GROUPS = LANES
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -30,43 +30,51 @@ module tarpon_coalescer
 );
 
   localparam int GROUP_LANES = LANES / LANE_GROUPS;
-  localparam int LOOKUP_BITS = 1 + BANK_BITS + CLUSTER_BITS + LANES + PAGES;
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+  localparam int LANE_BITS = LANES * (CLUSTER_BITS + 3);
 
-  // LEADER STAGE REGISTERS
-  // Index k holds the warp after leader k. Index 3 is the launch register.
+  // STAGE REGISTERS
+  // Stage 0 compares every pair of lanes, stage 1 finds the leader lanes of the first four
+  // clusters at once, stage 2 their lanes and clusters, and the launch register (stage 3)
+  // their page vectors. The launch register keeps the lanes only for a warp that
+  // recirculates, whose warp slot and context it reads from slot 0 of the launch.
   logic [2:0]                               stage_valid_q;
   logic [LANES-1:0][CLUSTER_BITS-1:0]       lane_cluster_q [4];
   logic [LANES-1:0][2:0]                    lane_page_q [4];
-  logic [LANES-1:0][BANK_BITS-1:0]          lane_bank_q [4];
-  logic [LANES-1:0]                         remain_q [4];
-  logic [WARP_BITS-1:0]                     warp_q [4];
-  logic [CTX_BITS-1:0]                      ctx_q [4];
-  logic [LOOKUP_BITS-1:0]                   stage_0_lookup_q;
-  logic [1:0][LOOKUP_BITS-1:0]              stage_1_lookup_q;
-  logic [2:0][LOOKUP_BITS-1:0]              stage_2_lookup_q;
+  logic [LANES-1:0]                         remain_q [4];           // index 2 and 3 hold the lanes after the pass
+  logic [PAIRS-1:0]                         same_q [2];
+  logic [WARP_BITS-1:0]                     warp_q [3];
+  logic [CTX_BITS-1:0]                      ctx_q [3];
+  logic [SLOTS-1:0][LANES-1:0]              first_q;
+  logic [SLOTS-1:0][LANES-1:0]              first_lane_q;           // copy of first_q for the clusters
+  logic [SLOTS-1:0]                         found_q;
+  logic [SLOTS-1:0][LANES-1:0]              match_q;
+  logic [SLOTS-1:0][CLUSTER_BITS-1:0]       cluster_q;
   logic [LANE_GROUPS-1:0]                   recirculate_lane_q;     // one copy per lane group
   logic                                     recirculate_q;
 
-  // LEADER INPUTS AND RESULTS
-  logic [LANES-1:0]                         leader_remain [4];
-  logic [LANES-1:0][CLUSTER_BITS-1:0]       leader_cluster_in [4];
-  logic [LANES-1:0][2:0]                    leader_page_in [4];
-  logic [LANES-1:0][BANK_BITS-1:0]          leader_bank_in [4];
-  logic [3:0]                               found;
-  logic [CLUSTER_BITS-1:0]                  cluster [4];
-  logic [BANK_BITS-1:0]                     bank [4];
-  logic [LANES-1:0]                         match [4];
-  logic [PAGES-1:0]                         pages [4];
-  logic [LANES-1:0]                         remain_next [4];
-  logic [3:0]                               more;
-  logic [LOOKUP_BITS-1:0]                   lookup [4];
-
-  logic                                     advance;
+  // ENTRY
+  logic [LANES-1:0][CLUSTER_BITS-1:0]       entry_cluster;
+  logic [LANES-1:0][2:0]                    entry_page;
+  logic [LANES-1:0]                         entry_remain;
+  logic [PAIRS-1:0]                         entry_same;
   logic                                     entry_valid;
   logic [WARP_BITS-1:0]                     entry_warp;
   logic [CTX_BITS-1:0]                      entry_ctx;
+
+  // LEADERS AND LOOKUPS
+  logic [SLOTS-1:0][LANES-1:0]              first;
+  logic [SLOTS-1:0]                         found;
+  logic                                     more;
+  logic [SLOTS-1:0][LANES-1:0]              match;
+  logic [LANES-1:0]                         remain_next;
+  logic [SLOTS-1:0][CLUSTER_BITS-1:0]       cluster;
+  logic [SLOTS-1:0][PAGES-1:0]              pages;
+  logic [SLOTS-1:0][BANK_BITS-1:0]          bank;
+
+  // LAUNCH
+  logic                                     advance;
   logic [3:0]                               stage_load;
-  logic [SLOTS-1:0][LOOKUP_BITS-1:0]        launch_lookup;
   logic [SLOTS*CLUSTER_BITS-1:0]            launch_cluster;
   logic [SLOTS*CTX_BITS-1:0]                launch_ctx;
   logic [SLOTS*WARP_BITS-1:0]               launch_warp;
@@ -78,53 +86,76 @@ module tarpon_coalescer
   assign launch = stage_valid_q[2] & launch_ok;
   assign advance = ~stage_valid_q[2] | launch_ok;
 
-  // LEADER INPUTS
+  // ENTRY
   // A recirculating warp enters leader 0 ahead of a new request.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (recirculate_lane_q[lane / GROUP_LANES]) begin
-        leader_cluster_in[0][lane] = lane_cluster_q[3][lane];
-        leader_page_in[0][lane] = lane_page_q[3][lane];
-        leader_bank_in[0][lane] = lane_bank_q[3][lane];
-        leader_remain[0][lane] = remain_q[3][lane];
+        entry_cluster[lane] = lane_cluster_q[3][lane];
+        entry_page[lane] = lane_page_q[3][lane];
+        entry_remain[lane] = remain_q[3][lane];
       end else begin
-        leader_cluster_in[0][lane] = head_vpn[lane*VPN_BITS+3 +: CLUSTER_BITS];
-        leader_page_in[0][lane] = head_vpn[lane*VPN_BITS +: 3];
-        leader_bank_in[0][lane] = bank_of(head_vpn[lane*VPN_BITS+3 +: CLUSTER_BITS]);
-        leader_remain[0][lane] = head_mask[lane];
+        entry_cluster[lane] = head_vpn[lane*VPN_BITS+3 +: CLUSTER_BITS];
+        entry_page[lane] = head_vpn[lane*VPN_BITS +: 3];
+        entry_remain[lane] = head_mask[lane];
       end
-    end
-    for (int stage = 1; stage < 4; stage++) begin
-      leader_cluster_in[stage] = lane_cluster_q[stage-1];
-      leader_page_in[stage] = lane_page_q[stage-1];
-      leader_bank_in[stage] = lane_bank_q[stage-1];
-      leader_remain[stage] = remain_q[stage-1];
     end
   end
 
   assign entry_valid = recirculate_q | head_valid;
-  assign entry_warp = recirculate_q ? warp_q[3] : head_warp;
-  assign entry_ctx = recirculate_q ? ctx_q[3] : head_ctx;
+  assign entry_warp = recirculate_q ? lk_warp[WARP_BITS-1:0] : head_warp;
+  assign entry_ctx = recirculate_q ? lk_ctx[CTX_BITS-1:0] : head_ctx;
   assign head_take = advance & ~recirculate_q & head_valid;
 
+  // LANE PAIRS
+  // Every pair of lanes is compared once as the warp enters. The leaders and their lanes
+  // then come from the pairs alone, without a chain of compares from one leader to the next.
+  always_comb begin
+    int index;
+    index = 0;
+    for (int low = 0; low < LANES; low++) begin
+      for (int high = low + 1; high < LANES; high++) begin
+        entry_same[index] = entry_cluster[low] == entry_cluster[high];
+        index++;
+      end
+    end
+  end
+
   // LEADERS
-  for (genvar stage = 0; stage < 4; stage++) begin : g_leader
-    tarpon_leader u_leader (
-      .remain       (leader_remain[stage]),
-      .lane_cluster (leader_cluster_in[stage]),
-      .lane_page    (leader_page_in[stage]),
-      .lane_bank    (leader_bank_in[stage]),
-      .found        (found[stage]),
-      .cluster      (cluster[stage]),
-      .bank         (bank[stage]),
-      .match        (match[stage]),
-      .pages        (pages[stage]),
-      .remain_next  (remain_next[stage]),
-      .more         (more[stage])
+  tarpon_leader u_leader (
+    .remain (remain_q[0]),
+    .same   (same_q[0]),
+    .first  (first)
+  );
+
+  // LANES OF THE LEADERS
+  tarpon_leader_match u_match (
+    .remain      (remain_q[1]),
+    .same        (same_q[1]),
+    .first       (first_q),
+    .match       (match),
+    .remain_next (remain_next)
+  );
+
+  // LOOKUPS
+  // The clusters are formed beside the matches, the page vectors and banks one stage later.
+  // A pass recirculates when lanes are left after it.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lookup
+    assign found[slot] = |first_q[slot];
+
+    tarpon_leader_lookup u_lookup (
+      .first        (first_lane_q[slot]),
+      .lane_cluster (lane_cluster_q[1]),
+      .cluster      (cluster[slot]),
+      .match        (match_q[slot]),
+      .lane_page    (lane_page_q[2]),
+      .pages        (pages[slot])
     );
 
-    assign lookup[stage] = {found[stage], bank[stage], cluster[stage], match[stage], pages[stage]};
+    assign bank[slot] = bank_of(cluster_q[slot]);
   end
+
+  assign more = |remain_q[2];
 
   // STAGE ENABLES
   assign stage_load[0] = advance & entry_valid;
@@ -139,69 +170,66 @@ module tarpon_coalescer
       recirculate_lane_q <= '0;
       recirculate_q <= 1'b0;
     end else if (advance) begin
-      stage_valid_q[0] <= entry_valid & found[0];
+      stage_valid_q[0] <= entry_valid & (|entry_remain);
       stage_valid_q[1] <= stage_valid_q[0];
       stage_valid_q[2] <= stage_valid_q[1];
-      recirculate_lane_q <= {LANE_GROUPS{launch & more[3]}};
-      recirculate_q <= launch & more[3];
+      recirculate_lane_q <= {LANE_GROUPS{launch & more}};
+      recirculate_q <= launch & more;
     end
   end
 
-  // LEADER 0
+  // STAGE 0, LANE PAIRS
   tarpon_gated_register #(
-    .WIDTH (LANES*(CLUSTER_BITS+3+BANK_BITS+1) + WARP_BITS + CTX_BITS + LOOKUP_BITS)
+    .WIDTH (LANE_BITS + LANES + PAIRS + WARP_BITS + CTX_BITS)
   ) u_stage_0 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_load[0]),
-    .d       ({leader_cluster_in[0], leader_page_in[0], leader_bank_in[0], remain_next[0], entry_warp, entry_ctx, lookup[0]}),
-    .q       ({lane_cluster_q[0], lane_page_q[0], lane_bank_q[0], remain_q[0], warp_q[0], ctx_q[0], stage_0_lookup_q})
+    .d       ({entry_cluster, entry_page, entry_remain, entry_same, entry_warp, entry_ctx}),
+    .q       ({lane_cluster_q[0], lane_page_q[0], remain_q[0], same_q[0], warp_q[0], ctx_q[0]})
   );
 
-  // LEADER 1
+  // STAGE 1, LEADERS
   tarpon_gated_register #(
-    .WIDTH (LANES*(CLUSTER_BITS+3+BANK_BITS+1) + WARP_BITS + CTX_BITS + 2*LOOKUP_BITS)
+    .WIDTH (LANE_BITS + LANES + PAIRS + WARP_BITS + CTX_BITS + 2*SLOTS*LANES)
   ) u_stage_1 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_load[1]),
-    .d       ({lane_cluster_q[0], lane_page_q[0], lane_bank_q[0], remain_next[1], warp_q[0], ctx_q[0], lookup[1], stage_0_lookup_q}),
-    .q       ({lane_cluster_q[1], lane_page_q[1], lane_bank_q[1], remain_q[1], warp_q[1], ctx_q[1], stage_1_lookup_q})
+    .d       ({lane_cluster_q[0], lane_page_q[0], remain_q[0], same_q[0], warp_q[0], ctx_q[0], first, first}),
+    .q       ({lane_cluster_q[1], lane_page_q[1], remain_q[1], same_q[1], warp_q[1], ctx_q[1], first_q, first_lane_q})
   );
 
-  // LEADER 2
+  // STAGE 2, MATCHES AND CLUSTERS
   tarpon_gated_register #(
-    .WIDTH (LANES*(CLUSTER_BITS+3+BANK_BITS+1) + WARP_BITS + CTX_BITS + 3*LOOKUP_BITS)
+    .WIDTH (LANE_BITS + LANES + WARP_BITS + CTX_BITS + SLOTS*(LANES+CLUSTER_BITS) + SLOTS)
   ) u_stage_2 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_load[2]),
-    .d       ({lane_cluster_q[1], lane_page_q[1], lane_bank_q[1], remain_next[2], warp_q[1], ctx_q[1], lookup[2], stage_1_lookup_q}),
-    .q       ({lane_cluster_q[2], lane_page_q[2], lane_bank_q[2], remain_q[2], warp_q[2], ctx_q[2], stage_2_lookup_q})
+    .d       ({lane_cluster_q[1], lane_page_q[1], remain_next, warp_q[1], ctx_q[1], match, cluster, found}),
+    .q       ({lane_cluster_q[2], lane_page_q[2], remain_q[2], warp_q[2], ctx_q[2], match_q, cluster_q, found_q})
   );
 
-  // LEADER 3, SPINE LAUNCH
-  // The lanes are kept only for a warp that recirculates.
-  assign launch_lookup = {lookup[3], stage_2_lookup_q};
-
+  // STAGE 3, SPINE LAUNCH
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      launch_cluster[slot*CLUSTER_BITS +: CLUSTER_BITS] = launch_lookup[slot][LANES+PAGES +: CLUSTER_BITS];
-      launch_mask[slot*LANES +: LANES] = launch_lookup[slot][PAGES +: LANES];
-      launch_pages[slot*PAGES +: PAGES] = launch_lookup[slot][0 +: PAGES];
+      launch_cluster[slot*CLUSTER_BITS +: CLUSTER_BITS] = cluster_q[slot];
+      launch_mask[slot*LANES +: LANES] = match_q[slot];
+      launch_pages[slot*PAGES +: PAGES] = pages[slot];
       launch_ctx[slot*CTX_BITS +: CTX_BITS] = ctx_q[2];
       launch_warp[slot*WARP_BITS +: WARP_BITS] = warp_q[2];
     end
   end
 
   tarpon_gated_register #(
-    .WIDTH (LANES*(CLUSTER_BITS+3+BANK_BITS+1) + WARP_BITS + CTX_BITS + SLOTS*(CLUSTER_BITS+CTX_BITS+WARP_BITS+LANES+PAGES))
+    .WIDTH (LANE_BITS + LANES + SLOTS*(CLUSTER_BITS+CTX_BITS+WARP_BITS+LANES+PAGES))
   ) u_stage_3 (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_load[3]),
-    .d       ({lane_cluster_q[2], lane_page_q[2], lane_bank_q[2], remain_next[3], warp_q[2], ctx_q[2], launch_cluster, launch_ctx, launch_warp, launch_mask, launch_pages}),
-    .q       ({lane_cluster_q[3], lane_page_q[3], lane_bank_q[3], remain_q[3], warp_q[3], ctx_q[3], lk_cluster, lk_ctx, lk_warp, lk_mask, lk_pages})
+    .d       ({lane_cluster_q[2], lane_page_q[2], remain_q[2], launch_cluster, launch_ctx, launch_warp, launch_mask, launch_pages}),
+    .q       ({lane_cluster_q[3], lane_page_q[3], remain_q[3], lk_cluster, lk_ctx, lk_warp, lk_mask, lk_pages})
   );
 
   // One valid bit for each bank and slot, cleared at every edge without a launch.
@@ -211,7 +239,7 @@ module tarpon_coalescer
     end else begin
       for (int target = 0; target < NUM_BANKS; target++) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-          lk_valid[target*SLOTS+slot] <= launch & launch_lookup[slot][LOOKUP_BITS-1] & (launch_lookup[slot][LOOKUP_BITS-2 -: BANK_BITS] == BANK_BITS'(target));
+          lk_valid[target*SLOTS+slot] <= launch & found_q[slot] & (bank[slot] == BANK_BITS'(target));
         end
       end
     end

@@ -1,66 +1,80 @@
-// Coalescer leader that picks the first remaining lane and every remaining lane on its cluster.
+// Leader lanes of one coalescer pass: the first lane of each of the first four clusters.
 module tarpon_leader
   import tarpon_pkg::*;
-(
+#(
+  parameter int PAIRS = LANES * (LANES - 1) / 2
+) (
   input  logic [LANES-1:0]                          remain,
-  input  logic [LANES-1:0][CLUSTER_BITS-1:0]        lane_cluster,
-  input  logic [LANES-1:0][2:0]                     lane_page,
-  input  logic [LANES-1:0][BANK_BITS-1:0]           lane_bank,
-  output logic                                      found,
-  output logic [CLUSTER_BITS-1:0]                   cluster,
-  output logic [BANK_BITS-1:0]                      bank,
-  output logic [LANES-1:0]                          match,
-  output logic [PAGES-1:0]                          pages,
-  output logic [LANES-1:0]                          remain_next,
-  output logic                                      more            // lanes left after this leader
+  input  logic [PAIRS-1:0]                          same,           // lane pairs on one cluster, upper triangle by rows
+  output logic [SLOTS-1:0][LANES-1:0]               first           // leader lane of each slot, one-hot or zero
 );
 
   localparam int LEVELS = $clog2(LANES);
-  localparam int NODE_BITS = BANK_BITS + CLUSTER_BITS;
+  localparam int COUNT = SLOTS;
 
-  logic [LEVELS:0][LANES-1:0]                       any;
-  logic [LEVELS:0][LANES-1:0][NODE_BITS-1:0]        node;
-  logic [PAGES-1:0][LANES-1:0]                      page_terms;
+  typedef logic [COUNT:0] count_t;                  // bit k: at least k lanes, bit 0 always set
 
-  // PRIORITY PICK
-  // A tree of 2:1 multiplexers takes the lower half whenever it holds a remaining
-  // lane. Each select is the OR of a subtree, which is ready before the data that it
-  // steers, so the leader's cluster arrives after about one gate a level.
-  assign any[0] = remain;
+  logic [LANES-1:0][LANES-1:0]                      column;
+  logic [LANES-1:0]                                 shared;
+  logic [LANES-1:0]                                 lead;
+  count_t                                           prefix [LEVELS+1][LANES];
+  count_t                                           below [LANES];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_leaf
-    assign node[0][lane] = {lane_bank[lane], lane_cluster[lane]};
-  end
-
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    for (genvar index = 0; index < (LANES >> level); index++) begin : g_node
-      assign any[level][index] = any[level-1][2*index] | any[level-1][2*index+1];
-      assign node[level][index] = any[level-1][2*index] ? node[level-1][2*index] : node[level-1][2*index+1];
+  // PAIR COLUMNS
+  // Column high has a bit for every lane below it that shares its cluster.
+  always_comb begin
+    int index;
+    index = 0;
+    column = '0;
+    for (int low = 0; low < LANES; low++) begin
+      for (int high = low + 1; high < LANES; high++) begin
+        column[high][low] = same[index];
+        index++;
+      end
     end
-
-    assign any[level][LANES-1:(LANES >> level)] = '0;
-    assign node[level][LANES-1:(LANES >> level)] = '0;
   end
 
-  assign found = any[LEVELS][0];
-  assign cluster = node[LEVELS][0][CLUSTER_BITS-1:0];
-  assign bank = node[LEVELS][0][NODE_BITS-1:CLUSTER_BITS];
+  // FIRST LANE OF EACH CLUSTER
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lead
+    assign shared[lane] = |(remain & column[lane]);
+  end
 
-  // CLUSTER COMPARE
+  assign lead = remain & ~shared;
+
+  // LEADS BELOW EACH LANE
+  // A parallel prefix of thermometer counts that stop at COUNT, so the slot of every lead
+  // is known after LEVELS additions.
+  function automatic count_t add_counts(input count_t low, input count_t high);
+    count_t sum;
+    sum = '0;
+    for (int k = 0; k <= COUNT; k++) begin
+      for (int part = 0; part <= k; part++)
+        sum[k] = sum[k] | (low[part] & high[k-part]);
+    end
+    return sum;
+  endfunction
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
-      match[lane] = remain[lane] & (lane_cluster[lane] == cluster);
+      prefix[0][lane] = {{(COUNT-1){1'b0}}, lead[lane], 1'b1};
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane >= (1 << (level - 1)))
+          prefix[level][lane] = add_counts(prefix[level-1][lane - (1 << (level - 1))], prefix[level-1][lane]);
+        else
+          prefix[level][lane] = prefix[level-1][lane];
+      end
+    end
+    below[0] = count_t'(1);
+    for (int lane = 1; lane < LANES; lane++)
+      below[lane] = prefix[LEVELS][lane-1];
   end
 
-  assign remain_next = remain & ~match;
-  assign more = |remain_next;
-
-  // PAGE VECTOR
+  // LEADERS
   always_comb begin
-    for (int page = 0; page < PAGES; page++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       for (int lane = 0; lane < LANES; lane++)
-        page_terms[page][lane] = match[lane] & (lane_page[lane] == 3'(page));
-      pages[page] = |page_terms[page];
+        first[slot][lane] = lead[lane] & below[lane][slot] & ~below[lane][slot+1];
     end
   end
 

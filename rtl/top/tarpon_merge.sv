@@ -29,36 +29,94 @@ module tarpon_merge
 );
 
   localparam int RESPONSE_BITS = WARP_BITS + LANES + PPN_BITS + PAGES + 1;
+  localparam int ORDER_BITS = NUM_BANKS * (NUM_BANKS - 1);
 
+  // bank 0 first after reset
+  function automatic logic [ORDER_BITS-1:0] order_reset();
+    int index;
+    index = 0;
+    for (int other = 0; other < NUM_BANKS; other++) begin
+      for (int target = 0; target < NUM_BANKS; target++) begin
+        if (other != target) begin
+          order_reset[index] = other < target;
+          index++;
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [ORDER_BITS-1:0] ORDER_RESET = order_reset();
+
+  // BANK QUEUES
   logic [NUM_BANKS-1:0][RESPONSE_BITS-1:0]  bank_response;
   logic [NUM_BANKS-1:0]                     head_valid;
   logic [NUM_BANKS-1:0][RESPONSE_BITS-1:0]  head_response;
+  logic [NUM_BANKS-1:0]                     head_next_popped;
+  logic [NUM_BANKS-1:0]                     head_next_kept;
   logic [NUM_BANKS-1:0]                     queue_empty;
-  logic [NUM_BANKS-1:0]                     pop;
+  logic [NUM_BANKS-1:0]                     pop_taken;
+  logic [NUM_BANKS-1:0]                     pop_held;
+
+  // CHOICE
+  logic [SLOTS-1:0][NUM_BANKS-1:0]          grant_taken_q;
+  logic [SLOTS-1:0][NUM_BANKS-1:0]          grant_held_q;
+  logic [NUM_BANKS-1:0]                     granted_taken_q;
+  logic [NUM_BANKS-1:0]                     granted_held_q;
+  logic [NUM_BANKS-1:0]                     passed_taken_q;
+  logic [NUM_BANKS-1:0]                     passed_held_q;
   logic [SLOTS-1:0][NUM_BANKS-1:0]          grant;
   logic [NUM_BANKS-1:0]                     granted;
   logic [NUM_BANKS-1:0]                     passed;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]      ahead_q;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]      ahead_next;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]      ahead_held;
+  logic [NUM_BANKS-1:0]                     request_taken;
+  logic [NUM_BANKS-1:0]                     request_held;
+  logic [SLOTS-1:0][NUM_BANKS-1:0]          grant_taken;
+  logic [SLOTS-1:0][NUM_BANKS-1:0]          grant_held;
+  logic [NUM_BANKS-1:0]                     granted_taken;
+  logic [NUM_BANKS-1:0]                     granted_held;
+  logic [NUM_BANKS-1:0]                     passed_taken;
+  logic [NUM_BANKS-1:0]                     passed_held;
   logic [SLOTS-1:0]                         choice_valid;
   logic [SLOTS-1:0][RESPONSE_BITS-1:0]      choice_response;
   logic [RESPONSE_BITS-1:0][NUM_BANKS-1:0]  choice_terms [SLOTS];
-  logic [SLOTS-1:0]                         next_valid_q;
+
+  // PRIORITY
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]      ahead;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]      ahead_passed;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]      ahead_taken;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]      ahead_held;
+  logic [ORDER_BITS-1:0]                    order_taken_q;  // ahead without the diagonal, if the last edge took the output
+  logic [ORDER_BITS-1:0]                    order_held_q;   // and if it did not
+  logic [ORDER_BITS-1:0]                    order_taken;
+  logic [ORDER_BITS-1:0]                    order_held;
+  logic [ORDER_BITS-1:0]                    order;
+  logic                                     passed_any;
+  logic                                     passed_moves;
+
+  // READY SEEN
+  // Index target is for the queue of that bank, index NUM_BANKS for the choice.
+  logic [NUM_BANKS:0]                       ready_toggle_q;
+  logic [NUM_BANKS:0]                       ready_seen_q;
+  logic [NUM_BANKS:0]                       ready_seen;
+
+  // NEXT AND OUTPUT REGISTERS
+  logic [SLOTS-1:0]                         next_valid_taken_q;
+  logic [SLOTS-1:0]                         next_valid_held_q;
+  logic [SLOTS-1:0]                         next_valid;
   logic [SLOTS-1:0][RESPONSE_BITS-1:0]      next_response_q;
   logic [SLOTS-1:0]                         output_valid_q;
   logic [SLOTS-1:0][RESPONSE_BITS-1:0]      output_response_q;
-  logic                                     next_full;
   logic                                     output_full;
-  logic                                     next_load;
-  logic                                     next_load_held;
-  logic [NUM_BANKS-1:0]                     pop_held;
-  logic [SLOTS-1:0]                         output_valid_next;
-  logic [SLOTS-1:0]                         output_valid_held;
-  logic [SLOTS-1:0]                         next_valid_held;
+  logic                                     both_full;
+
+  // CLOCK GATES
+  (* keep *) logic                          next_full;
+  (* keep *) logic                          next_open;
+  (* keep *) logic                          output_free;
+  logic                                     in_reset;
+  logic                                     next_enable;
   logic                                     output_enable;
-  logic                                     output_clk;
   logic                                     next_clk;
+  logic                                     output_clk;
 
   // BANK QUEUES
   for (genvar target = 0; target < NUM_BANKS; target++) begin : g_queue
@@ -71,27 +129,96 @@ module tarpon_merge
     tarpon_merge_queue #(
       .RESPONSE_BITS (RESPONSE_BITS)
     ) u_queue (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .rs_valid      (rs_valid[target]),
-      .rs_response   (bank_response[target]),
-      .rs_credit     (rs_credit[target]),
-      .head_valid    (head_valid[target]),
-      .head_response (head_response[target]),
-      .pop           (pop[target]),
-      .empty         (queue_empty[target])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .rs_valid         (rs_valid[target]),
+      .rs_response      (bank_response[target]),
+      .rs_credit        (rs_credit[target]),
+      .head_valid       (head_valid[target]),
+      .head_response    (head_response[target]),
+      .ready_seen       (ready_seen[target]),
+      .pop_taken        (pop_taken[target]),
+      .pop_held         (pop_held[target]),
+      .head_next_popped (head_next_popped[target]),
+      .head_next_kept   (head_next_kept[target]),
+      .empty            (queue_empty[target])
     );
   end
 
+  // READY
+  // The raw sm_rsp_ready arrives late, so it drives only the enables of the clock gates of
+  // the output and next registers, each through one gate, and every data input comes from
+  // registers. The other inputs of those gates are kept as nets, so that synthesis does not
+  // fold them into the late input. Other state is registered for both values of the edge's
+  // ready, and a record of the edge picks one in the cycle after.
+  //
+  // The choice is popped when the output register moves on or the next register has room,
+  // and it is written into the output register when that is free or moves on, else into
+  // the next register.
+  assign output_full = |output_valid_q;
+  assign both_full = output_full & next_full;
+  assign pop_taken = granted;
+  assign pop_held = granted & {NUM_BANKS{~both_full}};
+
+  // READY SEEN
+  // The toggles are loaded with the output register, so each differs from its copy in the
+  // cycle after an edge that loaded it. While the output register is full that is exactly
+  // an edge with sm_rsp_ready high, and while it is empty both recorded values agree.
+  assign ready_seen = ready_toggle_q ^ ready_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_seen_q <= '0;
+    else
+      ready_seen_q <= ready_toggle_q;
+  end
+
   // CHOICE
-  tarpon_merge_select u_select (
-    .request     (head_valid),
-    .ahead       (ahead_q),
-    .grant       (grant),
-    .granted     (granted),
-    .passed      (passed)
+  // The choice of each cycle is made in the cycle before, once for each value that
+  // sm_rsp_ready may take at the edge between, from the heads and the priority that
+  // either value leaves. The edge's ready then picks one, so the response data wait
+  // only for a multiplexer behind registers.
+  assign grant = ready_seen[NUM_BANKS] ? grant_taken_q : grant_held_q;
+  assign granted = ready_seen[NUM_BANKS] ? granted_taken_q : granted_held_q;
+  assign passed = ready_seen[NUM_BANKS] ? passed_taken_q : passed_held_q;
+
+  assign request_taken = (pop_taken & head_next_popped) | (~pop_taken & head_next_kept);
+  assign request_held = (pop_held & head_next_popped) | (~pop_held & head_next_kept);
+
+  tarpon_merge_select u_select_taken (
+    .request (request_taken),
+    .ahead   (ahead_taken),
+    .grant   (grant_taken),
+    .granted (granted_taken),
+    .passed  (passed_taken)
   );
+
+  tarpon_merge_select u_select_held (
+    .request (request_held),
+    .ahead   (ahead_held),
+    .grant   (grant_held),
+    .granted (granted_held),
+    .passed  (passed_held)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_taken_q <= '0;
+      grant_held_q <= '0;
+      granted_taken_q <= '0;
+      granted_held_q <= '0;
+      passed_taken_q <= '0;
+      passed_held_q <= '0;
+    end else begin
+      grant_taken_q <= grant_taken;
+      grant_held_q <= grant_held;
+      granted_taken_q <= granted_taken;
+      granted_held_q <= granted_held;
+      passed_taken_q <= passed_taken;
+      passed_held_q <= passed_held;
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -104,55 +231,71 @@ module tarpon_merge
     end
   end
 
-  // READY
-  // The raw sm_rsp_ready arrives late, so it only selects between values formed from
-  // registers. The next register takes the choice when the output register moves on
-  // from it, or when it is empty while the output register holds, and the queues pop
-  // exactly when the output or the next register takes the choice.
-  assign next_full = |next_valid_q;
-  assign output_full = |output_valid_q;
-
-  assign next_load_held = output_full & ~next_full;
-  assign next_load = sm_rsp_ready ? next_full : next_load_held;
-  assign pop_held = granted & {NUM_BANKS{~(output_full & next_full)}};
-  assign pop = sm_rsp_ready ? granted : pop_held;
-
   // PRIORITY
   // The first requesting bank left out goes first next time, so no bank waits more
   // than NUM_BANKS choices.
+  assign order = ready_seen[NUM_BANKS] ? order_taken_q : order_held_q;
+  assign passed_any = |passed;
+  assign passed_moves = passed_any & ~both_full;
+
   always_comb begin
+    int index;
+    index = 0;
     for (int other = 0; other < NUM_BANKS; other++) begin
       for (int target = 0; target < NUM_BANKS; target++) begin
-        ahead_next[other][target] = ahead_q[other][target];
-        if (|passed) begin
-          ahead_next[other][target] = 1'b0;
-          for (int first = 0; first < NUM_BANKS; first++) begin
-            if ((other - first + NUM_BANKS) % NUM_BANKS < (target - first + NUM_BANKS) % NUM_BANKS)
-              ahead_next[other][target] = ahead_next[other][target] | passed[first];
-          end
+        ahead_passed[other][target] = 1'b0;
+        for (int first = 0; first < NUM_BANKS; first++) begin
+          if ((other - first + NUM_BANKS) % NUM_BANKS < (target - first + NUM_BANKS) % NUM_BANKS)
+            ahead_passed[other][target] = ahead_passed[other][target] | passed[first];
+        end
+        if (other == target) begin
+          ahead[other][target] = 1'b0;
+        end else begin
+          ahead[other][target] = order[index];
+          index++;
         end
       end
     end
   end
 
-  assign ahead_held = (output_full & next_full) ? ahead_q : ahead_next;
+  assign ahead_taken = passed_any ? ahead_passed : ahead;
+  assign ahead_held = passed_moves ? ahead_passed : ahead;
+
+  always_comb begin
+    int index;
+    index = 0;
+    for (int other = 0; other < NUM_BANKS; other++) begin
+      for (int target = 0; target < NUM_BANKS; target++) begin
+        if (other != target) begin
+          order_taken[index] = ahead_taken[other][target];
+          order_held[index] = ahead_held[other][target];
+          index++;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int other = 0; other < NUM_BANKS; other++)
-        for (int target = 0; target < NUM_BANKS; target++)
-          ahead_q[other][target] <= other < target;
-    end else if (sm_rsp_ready) begin
-      ahead_q <= ahead_next;
+      order_taken_q <= ORDER_RESET;
+      order_held_q <= ORDER_RESET;
     end else begin
-      ahead_q <= ahead_held;
+      order_taken_q <= order_taken;
+      order_held_q <= order_held;
     end
   end
 
   // NEXT REGISTER
+  // It loads when the output register moves on from it, and whenever it is empty beside a
+  // full output register. In the second case the output register may take the same choice,
+  // and then the copy stays invalid. Its valid bits are kept for both values of the edge's
+  // ready, and the record of the edge picks one.
+  assign next_open = output_full & ~next_full;
+  assign next_enable = (sm_rsp_ready & next_full) | next_open;
+
   tarpon_clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (next_load),
+    .enable      (next_enable),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
@@ -160,19 +303,23 @@ module tarpon_merge
   always_ff @(posedge next_clk)
     next_response_q <= choice_response;
 
-  assign next_valid_held = next_load_held ? choice_valid : next_valid_q;
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      next_valid_q <= '0;
-    else if (sm_rsp_ready)
-      next_valid_q <= next_full ? choice_valid : next_valid_q;
-    else
-      next_valid_q <= next_valid_held;
+    if (!rst_n) begin
+      next_valid_taken_q <= '0;
+      next_valid_held_q <= '0;
+    end else begin
+      next_valid_taken_q <= next_full ? choice_valid : '0;
+      next_valid_held_q <= next_open ? choice_valid : next_valid;
+    end
   end
 
+  assign next_valid = ready_seen[NUM_BANKS] ? next_valid_taken_q : next_valid_held_q;
+  assign next_full = |next_valid;
+
   // OUTPUT REGISTER
-  assign output_enable = sm_rsp_ready | ~output_full | ~rst_n;
+  assign in_reset = ~rst_n;
+  assign output_free = ~output_full | in_reset;
+  assign output_enable = sm_rsp_ready | output_free;
 
   tarpon_clock_gate u_output_gate (
     .clk         (clk),
@@ -183,23 +330,22 @@ module tarpon_merge
 
   always_ff @(posedge output_clk) begin
     if (!rst_n)
-      output_response_q <= '0;
-    else if (next_full)
-      output_response_q <= next_response_q;
+      ready_toggle_q <= '0;
     else
-      output_response_q <= choice_response;
+      ready_toggle_q <= ~ready_toggle_q;
   end
 
-  assign output_valid_next = next_full ? next_valid_q : choice_valid;
-  assign output_valid_held = output_full ? output_valid_q : output_valid_next;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
       output_valid_q <= '0;
-    else if (sm_rsp_ready)
-      output_valid_q <= output_valid_next;
-    else
-      output_valid_q <= output_valid_held;
+      output_response_q <= '0;
+    end else if (next_full) begin
+      output_valid_q <= next_valid;
+      output_response_q <= next_response_q;
+    end else begin
+      output_valid_q <= choice_valid;
+      output_response_q <= choice_response;
+    end
   end
 
   always_comb begin
@@ -216,5 +362,25 @@ module tarpon_merge
 
   // STATUS
   assign path_idle = (&queue_empty) & ~next_full & ~output_full;
+
+  // CHECKS
+  // The choice made a cycle early must be the choice of the heads that are there now.
+  logic [SLOTS-1:0][NUM_BANKS-1:0]          check_grant;
+  logic [NUM_BANKS-1:0]                     check_granted;
+  logic [NUM_BANKS-1:0]                     check_passed;
+
+  tarpon_merge_select u_select_check (
+    .request (head_valid),
+    .ahead   (ahead),
+    .grant   (check_grant),
+    .granted (check_granted),
+    .passed  (check_passed)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (grant == check_grant && granted == check_granted && passed == check_passed) else $error("merge choice made early differs from the choice of the heads");
+    end
+  end
 
 endmodule

@@ -16,7 +16,11 @@ module tarpon_merge_queue
   // MERGE SIDE
   output logic                              head_valid,
   output logic [RESPONSE_BITS-1:0]          head_response,
-  input  logic                              pop,            // late, from sm_rsp_ready
+  input  logic                              ready_seen,     // the SM took the output register at the last edge
+  input  logic                              pop_taken,      // pop if the SM takes the output register
+  input  logic                              pop_held,       // pop if it does not
+  output logic                              head_next_popped, // head valid after this edge if it pops
+  output logic                              head_next_kept, // and if it does not
   output logic                              empty
 );
 
@@ -26,7 +30,19 @@ module tarpon_merge_queue
   logic [RESPONSE_BITS-1:0]                 return_response_q;
   logic [RESPONSE_BITS-1:0]                 entry_q [MERGE_DEPTH];
   logic [INDEX_BITS:0]                      write_pointer_q;
-  logic [INDEX_BITS:0]                      read_pointer_q;
+  logic [INDEX_BITS:0]                      read_taken_q;   // read pointer if the last edge took the output
+  logic [INDEX_BITS:0]                      read_held_q;    // and if it did not
+  logic                                     pop_taken_q;
+  logic                                     pop_held_q;
+  logic [INDEX_BITS:0]                      read_pointer;
+  logic [MERGE_DEPTH:1]                     fill_popped_q;  // FIFO entries as a thermometer, if the last edge popped
+  logic [MERGE_DEPTH:1]                     fill_kept_q;    // and if it did not
+  logic                                     empty_popped_q; // the FIFO empty, kept apart for the head data
+  logic                                     empty_kept_q;
+  logic                                     popped;
+  logic [MERGE_DEPTH+1:0]                   fill;
+  logic [MERGE_DEPTH:1]                     fill_popped_next;
+  logic [MERGE_DEPTH:1]                     fill_kept_next;
   logic                                     fifo_empty;
   logic                                     return_clk;
   logic [MERGE_DEPTH-1:0]                   entry_write;
@@ -64,30 +80,82 @@ module tarpon_merge_queue
     if (!rst_n) begin
       return_valid_q <= 1'b0;
       write_pointer_q <= '0;
-      read_pointer_q <= '0;
-      rs_credit <= 1'b0;
     end else begin
       return_valid_q <= rs_valid;
       if (return_valid_q)
         write_pointer_q <= write_pointer_q + 1'b1;
-      if (pop)
-        read_pointer_q <= read_pointer_q + 1'b1;
-      rs_credit <= pop;
     end
   end
 
+  // READ POINTER
+  // The pointer and the pop are registered for both values of sm_rsp_ready at the edge,
+  // and the merge's record of that edge picks one, so the late input reaches no logic here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_taken_q <= '0;
+      read_held_q <= '0;
+      pop_taken_q <= 1'b0;
+      pop_held_q <= 1'b0;
+    end else begin
+      read_taken_q <= read_pointer + (INDEX_BITS+1)'(pop_taken);
+      read_held_q <= read_pointer + (INDEX_BITS+1)'(pop_held);
+      pop_taken_q <= pop_taken;
+      pop_held_q <= pop_held;
+    end
+  end
+
+  assign read_pointer = ready_seen ? read_taken_q : read_held_q;
+  assign popped = ready_seen ? pop_taken_q : pop_held_q;
+
+  // CREDIT
+  // A pulse in the cycle after each pop, as from a register. It comes from registers
+  // through one multiplexer, well ahead of the bank's setup.
+  assign rs_credit = popped;
+
   // HEAD
-  assign fifo_empty = write_pointer_q == read_pointer_q;
-  assign head_valid = ~fifo_empty | return_valid_q;
-  assign head_response = fifo_empty ? return_response_q : entry_q[read_pointer_q[INDEX_BITS-1:0]];
-  assign empty = fifo_empty & ~return_valid_q;
+  // The number of FIFO entries is registered as a thermometer for both outcomes of the pop,
+  // and the pop that took place picks one, so the head and the next head are known without
+  // comparing the pointers. A pop takes place only from a valid head.
+  assign fill = {1'b0, popped ? fill_popped_q : fill_kept_q, 1'b1};
+
+  always_comb begin
+    for (int k = 1; k <= MERGE_DEPTH; k++) begin
+      fill_kept_next[k] = return_valid_q ? fill[k-1] : fill[k];
+      fill_popped_next[k] = return_valid_q ? fill[k] : fill[k+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_popped_q <= '0;
+      fill_kept_q <= '0;
+      empty_popped_q <= 1'b1;
+      empty_kept_q <= 1'b1;
+    end else begin
+      fill_popped_q <= fill_popped_next;
+      fill_kept_q <= fill_kept_next;
+      empty_popped_q <= ~fill_popped_next[1];
+      empty_kept_q <= ~fill_kept_next[1];
+    end
+  end
+
+  // The head data select drives every bit of the response, so it has flags of its own and
+  // its load stays off the choice of the next cycle.
+  assign fifo_empty = popped ? empty_popped_q : empty_kept_q;
+  assign head_next_popped = fill_popped_next[1] | rs_valid;
+  assign head_next_kept = fill_kept_next[1] | rs_valid;
+  assign head_valid = fill[1] | return_valid_q;
+  assign head_response = fifo_empty ? return_response_q : entry_q[read_pointer[INDEX_BITS-1:0]];
+  assign empty = ~fill[1] & ~return_valid_q;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!pop || head_valid) else $error("pop of an empty merge FIFO");
-      assert ((write_pointer_q - read_pointer_q) <= (INDEX_BITS+1)'(MERGE_DEPTH)) else $error("merge FIFO overflow");
-      assert (!(return_valid_q && (write_pointer_q - read_pointer_q) == (INDEX_BITS+1)'(MERGE_DEPTH))) else $error("response beyond the bank's merge credits");
+      assert (!(pop_taken || pop_held) || head_valid) else $error("pop of an empty merge FIFO");
+      assert (fill[MERGE_DEPTH:1] == MERGE_DEPTH'((1 << (write_pointer_q - read_pointer)) - 1)) else $error("merge FIFO fill count wrong");
+      assert (fifo_empty == ~fill[1]) else $error("merge FIFO empty flags differ");
+      assert ((write_pointer_q - read_pointer) <= (INDEX_BITS+1)'(MERGE_DEPTH)) else $error("merge FIFO overflow");
+      assert (!(return_valid_q && (write_pointer_q - read_pointer) == (INDEX_BITS+1)'(MERGE_DEPTH))) else $error("response beyond the bank's merge credits");
     end
   end
 

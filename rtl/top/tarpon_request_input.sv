@@ -2,7 +2,7 @@
 module tarpon_request_input
   import tarpon_pkg::*;
 #(
-  parameter int LANE_GROUPS = 4
+  parameter int LANE_GROUPS = LANES
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -29,7 +29,11 @@ module tarpon_request_input
   localparam int GROUP_LANES = LANES / LANE_GROUPS;
 
   logic                                     ready_q;
-  logic                                     request_valid_q;
+  logic                                     ready_port_q;   // copy of ready_q for the port alone
+  logic                                     ready_seen_q;   // ready_q of the last edge
+  logic                                     request_sampled_q;
+  logic                                     request_stays_q;
+  logic                                     request_valid;
   logic [LANES*VPN_BITS-1:0]                request_vpn_q;
   logic [LANES-1:0]                         request_mask_q;
   logic [WARP_BITS-1:0]                     request_warp_q;
@@ -44,34 +48,37 @@ module tarpon_request_input
   logic                                     request_stays;
   logic                                     skid_load;
   logic                                     skid_valid_next;
+  logic                                     ready_next;
   logic                                     request_clk;
   logic                                     skid_clk;
 
   // HANDSHAKE
   // The skid register is older than the request register. The request register is
   // loaded at every edge with ready high, so ready stays low while both could be full.
-  assign request_stays = request_valid_q & skid_valid_q & ~head_take;
-  assign skid_load = request_valid_q & (skid_valid_q == head_take);
+  assign request_stays = request_valid & skid_valid_q & ~head_take;
+  assign skid_load = request_valid & (skid_valid_q == head_take);
   assign skid_valid_next = (skid_valid_q & ~head_take) | skid_load;
+  assign ready_next = core_ready & ~(skid_valid_next & (ready_q | request_stays));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      request_valid_q <= 1'b0;
+      ready_port_q <= 1'b0;
+      ready_seen_q <= 1'b0;
+      request_stays_q <= 1'b0;
       skid_valid_q <= 1'b0;
       skid_lane_q <= '0;
     end else begin
-      ready_q <= core_ready & ~(skid_valid_next & (ready_q | request_stays));
-      if (ready_q)
-        request_valid_q <= sm_req_valid;
-      else
-        request_valid_q <= request_stays;
+      ready_q <= ready_next;
+      ready_port_q <= ready_next;
+      ready_seen_q <= ready_q;
+      request_stays_q <= request_stays;
       skid_valid_q <= skid_valid_next;
       skid_lane_q <= {LANE_GROUPS{skid_valid_next}};
     end
   end
 
-  assign sm_req_ready = ready_q;
+  assign sm_req_ready = ready_port_q;
 
   // REQUEST REGISTER
   tarpon_clock_gate u_request_gate (
@@ -81,12 +88,17 @@ module tarpon_request_input
     .gated_clk   (request_clk)
   );
 
+  // The valid pin is sampled like the request, without logic in front of the register, and
+  // the register holds a request either just sampled or left over from the edge before.
   always_ff @(posedge request_clk) begin
+    request_sampled_q <= sm_req_valid;
     request_vpn_q <= sm_req_vpn;
     request_mask_q <= sm_req_mask;
     request_warp_q <= sm_req_warp;
     request_ctx_q <= sm_req_ctx;
   end
+
+  assign request_valid = ready_seen_q ? request_sampled_q : request_stays_q;
 
   // SKID REGISTER
   tarpon_clock_gate u_skid_gate (
@@ -116,7 +128,7 @@ module tarpon_request_input
     end
   end
 
-  assign head_valid = skid_valid_q | request_valid_q;
+  assign head_valid = skid_valid_q | request_valid;
   assign head_warp = skid_valid_q ? skid_warp_q : request_warp_q;
   assign head_ctx = skid_valid_q ? skid_ctx_q : request_ctx_q;
 
