@@ -25,7 +25,10 @@ set_timing_derate -early 1.10 -cell_check $srams
 set_timing_derate -late 1.10 -cell_check $srams
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without the driver, since the chip's own cells drive the pins.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # SM PORTS
@@ -72,6 +75,18 @@ set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # SCAN PORTS
-# The chains carry data only with scan_en high, and the shift mode times them there.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# In this mode the tester holds the chains' ends still. They are timed from their chain's
+# clock with 100 ps outside, so that every link of a chain has a setup and a hold check.
+# Chains 0 to 31 run on clk and chain 32 on pclk.
+set core_chains {}
+for {set chain 0} {$chain < 32} {incr chain} { lappend core_chains $chain }
+set core_scan_inputs [get_ports [lmap chain $core_chains { string cat scan_in\[$chain\] }]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { string cat scan_out\[$chain\] }]]
+set_input_delay {*}$core_side -max 100 $core_scan_inputs
+set_input_delay {*}$core_side -min 0 $core_scan_inputs
+set_output_delay {*}$core_side -max 100 $core_scan_outputs
+set_output_delay {*}$core_side -min 0 $core_scan_outputs
+set_input_delay {*}$apb_side -max 100 [get_ports {scan_in[32]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$apb_side -max 100 [get_ports {scan_out[32]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[32]}]

@@ -25,7 +25,7 @@ set_timing_derate -late 1.10 -cell_check $srams
 
 # PORT DRIVE AND LOAD
 # The bank's timing views are written without the driver, since the top's own cells drive the pins.
-if {![info exists ::bank_view]} {
+if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -49,6 +49,9 @@ set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # SCAN PORTS
-# The chains carry data only with scan_en high, and the shift mode times them there.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# In this mode the tester holds the chains' ends still. They are timed from the mean clock
+# arrival with 100 ps outside, so that every link of a chain has a setup and a hold check.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

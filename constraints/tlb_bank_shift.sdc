@@ -24,7 +24,7 @@ set_timing_derate -early 1.10 -cell_check $srams
 set_timing_derate -late 1.10 -cell_check $srams
 
 # PORT DRIVE AND LOAD
-if {![info exists ::bank_view]} {
+if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]

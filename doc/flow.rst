@@ -1,12 +1,13 @@
-Floorplan, power grid and budgets
-=================================
+Layout flow
+===========
 
 Tarpon-TLB is laid out in two levels. The bank ``tlb_bank`` is hardened once and
 placed eight times from one abstract, four times in R0 on the west side of the
 spine and four times mirrored (MY) on the east side. The top ``tarpon_tlb`` holds
 the request and response logic in a south band, the spine between the two bank
 columns, and the walker and control block in a north band. This note derives the
-outlines, the power grid and the port budgets. Figures that rest on the SRAMs'
+outlines, the power grid and the port budgets, and describes the flow from
+scan stitching to GDS and its results. Figures that rest on the SRAMs'
 typical-only timing view, which is derated by 10%, are estimates.
 
 Bank outline
@@ -63,6 +64,9 @@ compare and the response register lie between them.
   has no rows.
 - The waiting SRAM stands on top of the outer column, also MY, so its pins face
   the open area above the inner column.
+- Stacked SRAMs stand 0.864 um apart. The lowest pin of each (``rd_out[0]``)
+  is 48 nm above its edge, and the router could not reach it beside the
+  obstruction of an SRAM that abutted it (three M4 spacing markers).
 - SRAM origins are snapped to 0.432 um, which puts their M4 pins on the M4
   tracks. Every SRAM has a 2 um keep-out in which no row, and so no cell, lies.
 - All 575 signal pins are on the east edge on M4, 0.144 um apart, in the order
@@ -205,12 +209,15 @@ cells and nets, and 10% on the SRAMs' delays and checks.
    * - The same between ``clk`` and ``pclk`` both ways
      - top, both modes
      - the APB handshake's synchronized levels and its held command and response
-   * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
-     - both levels, functional mode
-     - the chains carry data only with ``scan_en`` high
 
-The bank's timing views are written from the functional SDC without the port
-driver, one corner in each session.
+In the functional mode the scan ports have no exception. The tester holds them
+still, and they are timed from the mean clock arrival with no delay, so that
+every link of every chain has a setup and a hold check in both modes and the
+timing views keep the bank's scan arcs. A false path there left the first flop
+of each chain and every scan output unconstrained.
+
+The timing views of each level are written from its functional SDC without the
+port driver (``::timing_view``), one corner in each session.
 
 Scan and threshold voltage
 --------------------------
@@ -219,7 +226,48 @@ Synthesis maps flops to DFFHQN cells only (DFFHQx4 has no scan twin) and keeps
 SDFH and ICG cells out. After the power grid every flop is replaced by its SDFH
 twin with its scan enable on ``scan_en``, so placed timing includes the scan
 multiplexer. Clock gates are the RTL's ICG instances with their test enable on
-``scan_en``. The chains are stitched by location after placement.
+``scan_en``.
+
+The chains are stitched by location after the first global placement
+(``flow/stitch.tcl``), before port buffering, repair and legalization. Each
+flop belongs to the clock port that its clock pin reaches through gates and
+buffers. Within a clock, the flops behind one clock gate follow each other, and
+both the gates' groups and the flops in a group are ordered along one snake
+over bands of the die. Links inside a group join flops of one branch of the
+tree, whose clocks arrive alike, so few of them need hold buffers. The order is
+then cut into equal parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops
+   * - ``tlb_bank``
+     - 4 on ``clk``, ``scan_in[c]`` to ``scan_out[c]``
+     - 2,273 each
+   * - ``tarpon_tlb``
+     - 32 on ``clk``; chain k runs from ``scan_in[k]`` through about 370 top
+       flops to ``u_bank[k/4]/scan_in[k%4]``, through that bank chain, then
+       through about 370 more top flops to ``scan_out[k]``
+     - 739 or 740 of the top's and 2,273 of the bank's
+   * - ``tarpon_tlb``
+     - 1 on ``pclk`` (chain 32)
+     - 88
+
+The RTL ties the scan outputs low and leaves the scan inputs unread, so the
+stitch moves each scan output port onto its chain's last net and removes the
+tie cells. No chain or segment ends on a synchronizer's first stage: each
+``first_stage`` flop of ``tarpon_sync`` is followed by its own second stage, so
+it feeds no flop but the next one of its synchronizer. ``build/flow/LEVEL/
+scan_chains.txt`` lists each chain's clock, its own flops and the bank chain it
+passes.
+
+ASAP7's SDFH has only QN, so every link inverts, and a chain of odd length
+returns each bit inverted. The scan shift simulation (``make scan-shift``)
+shifts 64 random bits through every chain of the routed netlists at 4 ns with
+the kit's cell models and checks each at ``scan_out`` after as many cycles as
+the chain has flops, inverted where that count is odd.
 
 Synthesis and repair may use LVT and SLVT cells. The SLVT share is checked
 against 35% at each level after placement.
@@ -264,3 +312,138 @@ timing views, because the banks take these buses into flops, but the budget
 holds only once those buses get a spine register or the bank keeps its input
 paths that short. ``make checks`` holds both placed levels to the floorplan,
 scan, utilization, channel and SLVT targets.
+
+Clock trees
+-----------
+
+Both levels build their trees at SS and FF together, with LVT buffers (BUFx4 to
+BUFx12, BUFx16f at the root), the clock wires estimated on M5, 45 ps of slew
+aimed at the register pins at SS and a skew bound of 25 ps. Sign-off's limit is
+60 ps at TT.
+
+- SRAM clock pins are taken off the clock before the tree is built, because
+  the tree builder would give them an early macro tree of their own. After the
+  tree each SRAM gets a BUFx6f beside the nearest flop on the ungated part of
+  the tree, fed from the net above that flop's leaf buffer, so that it is
+  clocked with the flops. A larger buffer put the bank's worst static drop at
+  that cell.
+- After the tree the SDC is read again with ``::clock_tree_built`` set, so
+  that the port budgets count from the registers' mean arrival, and setup and
+  then hold are repaired, hold with a 6 ps margin at FF. Flat timing reads
+  hold inside a block 4 to 6 ps worse than the block alone.
+- At the top, ``clk`` runs unloaded from its pin on the south edge up the
+  middle of the spine to a root at mid-height (``clock_root``, 338 um up),
+  through BUFx16f repeaters every 110 um, held by dont_touch. The tree is built
+  from that root, so its branches to the south and north port registers and
+  to the four bank pairs start from the middle. Each bank's clock pin is
+  balanced early by the insertion delay that the bank's timing view carries.
+- ``pclk`` has a small tree of its own in the north band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mean register arrival, SS
+     - Mean register arrival, FF
+     - Farthest port register from the mean, SS / FF
+     - Worst clock slew at TT
+   * - ``tlb_bank``
+     - 255.7 ps
+     - 153.9 ps
+     - 6.0 / 3.9 ps
+     - 47.4 ps
+   * - ``tarpon_tlb``
+     - TOP_MEAN_SS
+     - TOP_MEAN_FF
+     - TOP_PORT_SKEW
+     - TOP_SLEW
+
+The bank's figures are the flow's final report with extracted parasitics; the
+spec limit on port registers is 5% of the period or 30 ps.
+
+Routing
+-------
+
+The bank routes signals on M2 to M6 with its supply pins on M6, the top on M2
+to M7 with M8 and M9 for supply straps. Clock nets use M4 and up. Each level
+is globally routed first and repaired on the global routes (electrical
+limits, setup, hold), and a few port pins that hold repair leaves get one fast
+buffer each where setup allows (``flow/hold.tcl``). The global route is judged
+before detailed routing: the bank had no overflow and was within 7 ps of
+setup. The spine of the top is measured by ``scripts/congestion_map.tcl`` from
+the global route guides.
+
+After detailed routing the antenna rules are checked (ASAP7 has none), the rows
+are filled with plain fillers only (decaps laid after the router can break
+spacing to its wires), and the level is extracted and repaired where it misses,
+in up to two rounds of incremental global and detailed routing. The final
+report (``flow/final.tcl``) extracts the parasitics, reads them for each
+corner with ``read_spef -corner``, and reports setup and hold at SS, TT and FF
+in both modes, electrical limits, unconstrained endpoints, clock slew, clock
+arrival and port-register skew, router markers, unrouted nets, supply pins and
+macros into ``reports/9_final_summary.rpt``. At the top M8 and M9 get the
+extraction rules' resistance (8.4 and 8.9 mohm/um), which the platform leaves
+at zero.
+
+GDS, abstracts and views
+------------------------
+
+Each level is streamed from its final DEF by KLayout with the platform's layer
+map and the kit's cell layouts (``flow/stream.py``). The top takes the bank's
+own GDS, whose cells other than the kit's are renamed under the bank's name so
+that its vias can't merge with the top's. The SRAMs have no layout and stay
+black boxes. On ASAP7 pins are on datatype 251, which the sign-off decks trace
+as metal, so the pin copy from datatype 16 to 20 that sky130 needs does not
+apply.
+
+The bank's abstract is written from the routed bank with its extracted
+parasitics: the LEF with the pin order that the top owns, and one Liberty
+file a corner, each in a session of its own, from the functional SDC without
+the port driver. ``make views`` copies GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and both SDC files of each level to ``build/views/LEVEL/``.
+
+Routed results
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tlb_bank``
+     - ``tarpon_tlb``
+   * - Setup WNS, SS, extracted
+     - +0.5 ps (sign-off +3.6 ps)
+     - TOP_SETUP
+   * - Hold WNS, FF, extracted
+     - +2.7 ps (sign-off +1.4 ps)
+     - TOP_HOLD
+   * - Router markers
+     - 0
+     - TOP_DRC
+   * - Utilization (cells, taps and macros over the core)
+     - 62.6%
+     - TOP_UTIL
+   * - Static drop, worst rail
+     - 0.46% (limit 0.5%)
+     - not run
+   * - Sign-off
+     - 24 checks pass; coverage, mutants and gatesim fail on the unit's testbench
+     - not run
+
+The bank's flow figures are from its final report; sign-off's are from its own
+extraction. Paths through the SRAMs rest on their typical-only view and are
+estimates. The top does not close: see the run records. Every miss stands in
+``signoff/pending``.
+
+CI flow
+-------
+
+``make ci-flow`` builds every level at full size as far as it goes (through
+routing and GDS), holds each level's final figures to ``signoff/pending``
+(``tools/flow_check.tcl``), runs the project's layout checks (``make checks``)
+and ``signoff run --early`` on each placed DEF, and prints the wall time of
+every stage. It fails on an unconstrained endpoint, an SDC line that matches
+nothing, an illegal macro, a supply pin on no net, an unrouted net, and on
+router markers or negative slack (setup or hold, either mode) that
+``signoff/pending`` does not list under the level's ``routing`` or ``slack``
+check. A level that stops before its final report fails too.

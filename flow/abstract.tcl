@@ -1,11 +1,13 @@
-# The bank's views are timed without the port driver, which the top's own cells replace.
-set bank_view 1
-set from_stage $::env(FROM_STAGE)
+# A level's timing views are timed without the port driver, which the level above replaces with
+# its own cells.
+set timing_view 1
+set from_stage 9_final
+set tree_built 1
 source flow/load.tcl
 
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $flow_dir/tlb_bank.lef
+  write_abstract_lef -bloat_occupied_layers $flow_dir/$level.lef
 } else {
-  estimate_parasitics -placement
-  write_timing_model -library_name tlb_bank_$corner -cell_name tlb_bank $flow_dir/tlb_bank_$corner.lib
+  read_spef $flow_dir/9_final.spef
+  write_timing_model -library_name ${level}_$corner -cell_name $level $flow_dir/${level}_$corner.lib
 }

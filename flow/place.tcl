@@ -1,10 +1,6 @@
-set from_stage 4_scan
+set from_stage 5_2_stitch
 source flow/load.tcl
-set reports $flow_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
@@ -15,7 +11,7 @@ detailed_placement
 # SETUP REPAIR
 # Clocks are ideal until the tree is built; the port budgets count from the registers.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,3 +16,14 @@ top_effort_high,tarpon_tlb,place,-32.5,-3753,4.7,-,-,-,same netlist at high effo
 top_sm_pins_edge,tarpon_tlb,place,-40.7,-1275,8.8,-,-,-,77230 cells; SM pins over the whole south edge 0.144 um apart
 top_sm_pins_spine,tarpon_tlb,place,22.3,0,5.7,0,-,-,same netlist; SM pins 0.096 um apart ending at the spine's east side; the flow keeps this
 top_place,tarpon_tlb,place,-22.7,-1487,4.7,0,-,-,77191 cells; timed again from the saved database; the current top
+bank_route_abutted,tlb_bank,route,4.7,0,1.2,0,3,10356,first detailed route; stacked SRAMs abutted; 3 M4 spacing markers at rd_out[0] of the upper SRAMs; slack at global route
+bank_sram_shared_leaf,tlb_bank,final,1.3,0,2.5,0,0,10416,SRAMs hung on the nearest flop's leaf net; two SRAMs on one leaf; 88.7 ps clock slew at TT
+bank_port_hold,tlb_bank,final,2.2,0,-7.5,0,0,10416,each SRAM on a buffer of its own (37.6 ps at TT); hold misses at iv_cluster to u_invalidate.tag after extraction
+bank_routed_eco,tlb_bank,final,1.7,0,4.4,0,0,10413,fast buffer on left-over hold pins and one repair round on the extracted routes
+bank_signoff_layout,tlb_bank,signoff,2.7,0,4.4,0,0,10413,sign-off --only timing;layout: all pass but sdc (scan ports without a budget entry); IR 0.44%; utilisation 64.1%
+bank_scan_groups,tlb_bank,final,-0.0,-0.0,4.6,0,0,10201,chains ordered by clock gate; CTS hold buffers 3708 to 1890; utilization 63%; two repair rounds on extracted routes
+top_cts_trunk,tarpon_tlb,cts,-193.0,-50005,0.7,-,-,-,trunk to a mid-height root; mean latency 591 ps SS and 371 FF; about 30000 hold buffers
+top_groute_first,tarpon_tlb,groute,-524.1,-96954,-55.1,32 edges,-,-,not converging; before repair 3 edges short; repair added 18861 buffers and 25680 hold buffers; stopped at GRT-0232
+top_groute_scan_groups,tarpon_tlb,groute,-488.4,-135626,-224.2,20 edges,-,-,chains by clock gate halved CTS hold buffers (15500); repair added 20451 and 33800 buffers; stopped at GRT-0232
+bank_signoff_whole,tlb_bank,signoff,3.6,0,1.4,0,0,10175,whole sign-off: 24 checks pass; coverage mutants and gatesim fail on the unit's testbench; IR 0.46%; utilisation 62.6%; SRAM clock buffers BUFx6f
+top_route_capped,tarpon_tlb,route,-602.8,-291244,-125.7,2 edges,13107,-,hold repair at global route held to 5% and overflow allowed; the router ended the call with 13107 markers; extraction refused 3088 faults

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/tarpon_tlb/1_synth.v"
-def = "build/flow/tarpon_tlb/6_final.def"
-gds = "build/flow/tarpon_tlb/6_final.gds"
+def = "build/flow/tarpon_tlb/9_final.def"
+gds = "build/flow/tarpon_tlb/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,10 +39,20 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# In the functional mode the tester holds the scan ports still; the SDC times them from the
+# mean clock arrival with 100 ps outside, so that every chain link is checked.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "tlb_bank"
 lef = "build/flow/tlb_bank/tlb_bank.lef"
-gds = "build/flow/tlb_bank/6_final.gds"
+gds = "build/flow/tlb_bank/9_final.gds"
 lib = { slow = "build/flow/tlb_bank/tlb_bank_SS.lib", typical = "build/flow/tlb_bank/tlb_bank_TT.lib", fast = "build/flow/tlb_bank/tlb_bank_FF.lib" }
 
 [[macro]]

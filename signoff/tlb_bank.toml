@@ -3,8 +3,8 @@ design = "designs/tlb_bank.json"
 
 [files]
 synth = "build/flow/tlb_bank/1_synth.v"
-def = "build/flow/tlb_bank/6_final.def"
-gds = "build/flow/tlb_bank/6_final.gds"
+def = "build/flow/tlb_bank/9_final.def"
+gds = "build/flow/tlb_bank/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -76,6 +76,21 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# In the functional mode the tester holds the scan ports still; the SDC times them from the
+# mean clock arrival with 100 ps outside, so that every chain link is checked.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["iv_cluster[0]", "iv_cluster[1]", "iv_cluster[2]"]
+reason = "the bank bits of an invalidated cluster select the bank, which keeps only the set and tag bits"
 
 [[macro]]
 name = "fakeram_256x64"

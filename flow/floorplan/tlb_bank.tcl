@@ -27,12 +27,15 @@ set grid 0.432
 set outer_x [expr {ceil($core_left / $grid) * $grid}]
 set inner_x [expr {ceil(($outer_x + $way_width + $sram_channel) / $grid) * $grid}]
 set bottom_y [expr {ceil($core_bottom / $grid) * $grid}]
+# Stacked SRAMs keep a gap, because the lowest pin of each (rd_out[0], 48 nm above its edge)
+# can't be reached beside the obstruction of an SRAM that abuts it.
+set upper_y [expr {$bottom_y + $way_height + $sram_stack_gap}]
 set columns [list $inner_x $inner_x $outer_x $outer_x]
-set rows [list $bottom_y [expr {$bottom_y + $way_height}] $bottom_y [expr {$bottom_y + $way_height}]]
+set rows [list $bottom_y $upper_y $bottom_y $upper_y]
 foreach inst $ways x $columns y $rows {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
 }
-set block_top [expr {$bottom_y + 2 * $way_height}]
+set block_top [expr {$upper_y + $way_height + $sram_stack_gap}]
 place_macro -macro_name [[lindex $waiting 0] getName] -location [list $outer_x $block_top] -orientation MY -exact
 
 # The channel carries the outer column's pins and takes no cells.

@@ -44,7 +44,6 @@ set layout_dont_use $barred_cells
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # SCAN FLOPS
 # Each plain flop that synthesis may choose and its scan twin, pin for pin.
@@ -56,3 +55,34 @@ set scan_twins {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
+
+# CLOCK TREE
+# LVT buffers only, so the tree's delay tracks the register Vt across corners. The tree is
+# built at the slow corner to 45 ps at the register pins, which keeps the typical corner well
+# inside sign-off's 60 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set clock_sink_slew 45
+set clock_skew_limit 25
+set clock_wire_layer M5
+
+# REPAIR MARGINS
+# Hold is repaired 6 ps past zero at the fast corner, because flat timing reads hold inside a
+# block 4 to 6 ps worse than the block alone.
+set setup_margin 0
+set eco_setup_margin 5
+set eco_reach 20                          ;# ps of miss that a repair round on routed wires takes on
+set hold_margin 6
+set hold_fix_buffer BUFx2_ASAP7_75t_SL
+set hold_fix_setup_reserve 16             ;# a fast buffer costs about 15 ps at the slow corner
+
+# ROUTING
+set routing_adjustment 0.25
+set rcx_corner_index 0
+
+# FILL
+# Plain fillers only after routing, because decaps laid after the router can break spacing to
+# its wires.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $tap_cell $filler_cells]

@@ -1,9 +1,14 @@
 # DESIGN
 set top_module tarpon_tlb
 set func_sdc constraints/tarpon_tlb_func.sdc
+set shift_sdc constraints/tarpon_tlb_shift.sdc
 set bank_master tlb_bank
-set block_lefs [list build/flow/tlb_bank/tlb_bank.lef]
-set block_libs [list build/flow/tlb_bank/tlb_bank_$corner.lib]
+# The bank's views lie beside the top's own build folder.
+set bank_dir [file join [file dirname [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow/tarpon_tlb"}]] tlb_bank]
+set block_lefs [list $bank_dir/tlb_bank.lef]
+foreach lib_corner {SS TT FF} {
+  set block_libs($lib_corner) [list $bank_dir/tlb_bank_$lib_corner.lib]
+}
 
 # FLOORPLAN
 # The die follows from the bank's outline: two bank columns beside the spine, four pairs
@@ -66,3 +71,25 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.60
+
+# SCAN CHAINS
+# Chains 0 to 31 on clk, chain k through chain k % 4 of bank k / 4; chain 32 on pclk.
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} pclk {32}}
+set scan_band 4.32
+
+# CLOCK TRUNK
+# Repeaters up the middle of the spine from the clk pin to the root at mid-height.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_step 110
+
+# ROUTING
+# The top does not close at global route: hold repair there is held to 5% more cells, and a
+# route with overflow is taken on to detailed routing, so that its markers and slack can be
+# read (see the run records).
+set hold_buffer_percent 5
+set route_congestion -allow_congestion
+
+# UPPER LAYERS
+# The platform gives M8 and M9 no resistance, which stops the grid's drop analysis. They carry
+# only supply straps, so their capacitance is taken from M7.
+set upper_layer_rc {M8 8.4e-3 1.47e-1 M9 8.9e-3 1.47e-1}

@@ -1,8 +1,11 @@
 # DESIGN
 set top_module tlb_bank
 set func_sdc constraints/tlb_bank_func.sdc
+set shift_sdc constraints/tlb_bank_shift.sdc
 set block_lefs {}
-set block_libs {}
+foreach lib_corner {SS TT FF} {
+  set block_libs($lib_corner) {}
+}
 
 # FLOORPLAN
 # The outline comes from the first synthesis with 20% growth at 62% utilization, as the flow
@@ -18,6 +21,7 @@ set core_margin 1.08                      ;# whole rows and sites
 set way_sram fakeram_256x64
 set wait_sram fakeram7_128x64
 set sram_channel 10.0
+set sram_stack_gap 0.864                  ;# two M4 grid steps of 0.432
 set macro_halo 2.0
 
 # Every pin is on the spine (east) edge on M4, from north to south in the order of the spine
@@ -53,3 +57,16 @@ set clock_layers M4-M6
 
 # PLACEMENT
 set place_density 0.68
+
+# SCAN CHAINS
+# Four chains on clk, stitched in one snake over bands of eight rows and cut into equal parts.
+set scan_chains {clk {0 1 2 3}}
+set scan_band 2.16
+
+# CLOCK TREE
+set clock_root_net clk
+
+# ROUTING
+set upper_layer_rc {}
+set hold_buffer_percent 20
+set route_congestion {}

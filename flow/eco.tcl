@@ -1,0 +1,50 @@
+set from_stage $::env(STAGE)
+set corners {SS FF}
+set tree_built 1
+source flow/load.tcl
+source flow/hold.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach scene $corners {
+  read_spef -corner $scene $flow_dir/$from_stage.spef
+}
+
+# ROUTED TIMING
+proc worst {side} {
+  set path [find_timing_paths -path_delay $side -group_path_count 1]
+  expr {[llength $path] ? [get_property [lindex $path 0] slack] : 0}
+}
+puts [format "routed: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+
+# REPAIR ROUND
+# Only where the extracted routes miss, and by no more than a round can close: the changed
+# cells are placed, their nets routed again, and the rows filled anew. A level that misses by
+# more is left as it is, for the run records and signoff/pending.
+set missed [expr {min([worst max], [worst min])}]
+set repaired [expr {$missed < 0 && $missed >= -$eco_reach}]
+if {$missed < -$eco_reach} {
+  puts [format "routed: a miss of %.1f ps is beyond a repair round (%d ps); none is made" $missed $eco_reach]
+}
+if {$repaired} {
+  remove_fillers
+  global_route -start_incremental
+  # New cells have no parasitics until the next extraction, so hold is repaired only to zero,
+  # a fast buffer needs twice the usual setup reserve, and setup is repaired a few ps past zero.
+  repair_timing -hold -hold_margin 0
+  pad_hold 0 [expr {2 * $hold_fix_setup_reserve}] $hold_fix_buffer {}
+  repair_timing -setup -setup_margin $eco_setup_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $reports/8_1_eco_drc.rpt -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  puts [format "repaired: setup %.1f ps, hold %.1f ps (timed on the parasitics from before)" [worst max] [worst min]]
+}
+if {!$repaired && $from_stage eq "8_route" && [file exists $reports/8_route_drc.rpt]} {
+  file copy -force $reports/8_route_drc.rpt $reports/8_1_eco_drc.rpt
+}
+
+# SAVE
+write_db $flow_dir/8_1_eco.odb
+write_def $flow_dir/8_1_eco.def

@@ -1,0 +1,43 @@
+set from_stage 6_cts
+set corners {SS FF}
+set tree_built 1
+source flow/load.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# GLOBAL ROUTE
+global_route -verbose -congestion_report_file $reports/7_groute_congestion.rpt
+estimate_parasitics -global_routing
+puts "global route, before repair:"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+source flow/hold.tcl
+pad_hold $hold_margin $hold_fix_setup_reserve $hold_fix_buffer {estimate_parasitics -global_routing}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental {*}$route_congestion -congestion_report_file $reports/7_groute_congestion_repaired.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+foreach scene $corners {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -sort_by_slack -digits 1 > $reports/7_groute_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -sort_by_slack -digits 1 > $reports/7_groute_hold_$scene.rpt
+}
+report_wire_length -summary -global_route > $reports/7_groute_wire.rpt
+puts "global route, after repair:"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# SAVE
+write_guides $flow_dir/7_groute.guide
+write_db $flow_dir/7_groute.odb
+write_def $flow_dir/7_groute.def

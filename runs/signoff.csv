@@ -1,0 +1,16 @@
+name,figure,value
+tlb_bank,bench_hit_lookups_per_cycle,3.983
+tlb_bank,bench_workload_window_end_ns,4092.6
+tlb_bank,bench_workload_window_start_ns,1870.3
+tlb_bank,cell_area_um2,6952.92
+tlb_bank,core_area_um2,16241
+tlb_bank,die_area_um2,16796.2
+tlb_bank,excepted_endpoints,0
+tlb_bank,exceptions,2
+tlb_bank,hold_slack_ns,0.001389
+tlb_bank,period_ns,0.74074
+tlb_bank,power_mw,47.4555
+tlb_bank,setup_slack_ns,0.003565
+tlb_bank,synth_cells,37494
+tlb_bank,timed_endpoints,37477
+tlb_bank,wire_length_um,315070
