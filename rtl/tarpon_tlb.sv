@@ -183,9 +183,18 @@ module tarpon_tlb
   );
 
   // REQUEST INPUT
+  // The request and skid registers take the reset one edge after the other units, at the
+  // edge where sm_req_ready is first sampled low, so that no request is taken while they
+  // are held in reset.
+  logic                                     request_rst_n;
+
+  always_ff @(posedge clk) begin
+    request_rst_n <= core_rst_n;
+  end
+
   tarpon_request_input u_request_input (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (request_rst_n),
     .scan_en      (scan_en),
     .core_ready   (core_ready),
     .sm_req_valid (sm_req_valid),
