@@ -1,25 +1,75 @@
 {
   "top": "tlb_bank",
-  "files": ["rtl/tarpon_pkg.sv", "rtl/lib/*.sv", "rtl/bank/*.sv", "rtl/tlb_bank.sv"],
+  "files": [
+    "rtl/tarpon_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/bank/*.sv",
+    "rtl/tlb_bank.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.74074, "target_ns": 0.74074}
+    {
+      "port": "clk",
+      "period_ns": 0.74074,
+      "target_ns": 0.74074
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tarpon_tb",
-    "files": ["rtl/top/*.sv", "rtl/walker/*.sv", "rtl/control/*.sv", "rtl/tarpon_walker.sv",
-              "rtl/tarpon_control.sv", "rtl/tarpon_tlb.sv",
-              "tb/tarpon_tb_pkg.sv", "tb/tarpon_axi_memory.sv", "tb/tarpon_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "rtl/top/*.sv",
+      "rtl/walker/*.sv",
+      "rtl/control/*.sv",
+      "rtl/tarpon_walker.sv",
+      "rtl/tarpon_control.sv",
+      "rtl/tarpon_tlb.sv",
+      "tb/tarpon_tb_pkg.sv",
+      "tb/tarpon_axi_memory.sv",
+      "tb/tarpon_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "instance": "dut.u_bank[0]",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=runs",
+      "+test=invalidate",
+      "+test=exhaust",
+      "+test=faults",
+      "+test=handshake",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=apb"
+    ],
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/tarpon_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tlb_bank_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tlb_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of the Tarpon-TLB translation and response rules."""
 
 import argparse
 import random
@@ -424,7 +423,7 @@ def self_test(seed, rounds):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--rounds', type=int, default=300)
     arguments = parser.parse_args()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cycle model of the hit throughput of Tarpon-TLB on random clusters, four per warp."""
 
 import argparse
 import collections
@@ -95,7 +94,7 @@ def run(banks, cycles, warm_up, seed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument('--cycles', type=int, default=100000)
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()

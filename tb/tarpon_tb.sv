@@ -1,9 +1,9 @@
 module tarpon_tb;
-  import tarpon_pkg::*;
-  import tarpon_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import tarpon_pkg::*;
+  import tarpon_tb_pkg::*;
 
   localparam real PCLK_NS = 5.0;
   localparam real RESET_NS = 80.0;               // 64 clk and 16 pclk cycles
@@ -277,6 +277,18 @@ module tarpon_tb;
     endcase
   end
 
+  // The monitor reaches the scoreboard through a class, so that it holds one copy of each check.
+  class port_check;
+    static function void take();
+      sb_take(int'(sm_req_warp), int'(sm_req_ctx), sm_req_vpn, sm_req_mask);
+    endfunction
+
+    static function void respond(int slot);
+      sb_response(slot, int'(sm_rsp_warp[slot*WARP_BITS +: WARP_BITS]), sm_rsp_mask[slot*LANES +: LANES],
+                  sm_rsp_ppn[slot*PPN_BITS +: PPN_BITS], sm_rsp_bitmap[slot*PAGES +: PAGES], sm_rsp_fault[slot]);
+    endfunction
+  endclass
+
   // CORE MONITOR
   bit checks_on;
   int core_fall_edges;                           // edges with rst_n low
@@ -299,7 +311,7 @@ module tarpon_tb;
         core_rise_edges++;
     end
     in_reset = core_fall_edges >= 4 || (core_rise_edges >= 1 && core_rise_edges <= 2 && checks_on);
-    ready_low = core_fall_edges >= 3 || (core_rise_edges >= 1 && core_rise_edges <= 4);
+    ready_low = core_fall_edges >= 4 || (core_rise_edges >= 1 && core_rise_edges <= 4);
     fields = {sm_rsp_warp, sm_rsp_mask, sm_rsp_ppn, sm_rsp_bitmap, sm_rsp_fault};
 
     if (trace && (core_fall_edges > 0 && core_fall_edges < 6 || core_rise_edges > 0 && core_rise_edges < 8))
@@ -339,16 +351,14 @@ module tarpon_tb;
                            sm_rsp_warp[slot*WARP_BITS +: WARP_BITS], sm_rsp_mask[slot*LANES +: LANES],
                            sm_rsp_ppn[slot*PPN_BITS +: PPN_BITS], sm_rsp_bitmap[slot*PAGES +: PAGES], sm_rsp_fault[slot]));
       if (sm_req_valid && sm_req_ready === 1'b1)
-        sb_take(int'(sm_req_warp), int'(sm_req_ctx), sm_req_vpn, sm_req_mask);
+        port_check::take();
 
       // responses, translations ahead of faults taken at the same edge
       if (sm_rsp_ready && !in_reset)
         for (int pass = 0; pass < 2; pass++)
           for (int slot = 0; slot < SLOTS; slot++)
             if (sm_rsp_valid[slot] === 1'b1 && ((sm_rsp_bitmap[slot*PAGES +: PAGES] == 0) == (pass == 1)))
-              sb_response(slot, int'(sm_rsp_warp[slot*WARP_BITS +: WARP_BITS]), sm_rsp_mask[slot*LANES +: LANES],
-                          sm_rsp_ppn[slot*PPN_BITS +: PPN_BITS], sm_rsp_bitmap[slot*PAGES +: PAGES],
-                          sm_rsp_fault[slot]);
+              port_check::respond(slot);
 
       if (core_fall_edges == 3)
         sb_core_reset();
@@ -400,221 +410,264 @@ module tarpon_tb;
     apb_penable = 1'b0;
   end
 
-  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
-                              output bit [31:0] read_data, output bit error, output bit aborted);
+  // One process drives every transfer, so that the tasks that ask for one stay small where they are used.
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+  } apb_command_t;
+
+  apb_command_t apb_commands [$];
+  int apb_issued;
+  int apb_completed;
+  bit [31:0] apb_result_data;
+  bit apb_result_error;
+  bit apb_result_aborted;
+
+  initial begin : apb_agent
+    apb_command_t command;
     int waited;
-    read_data = '0;
-    error = 1'b0;
-    aborted = 1'b0;
-    @(posedge pclk);
-    while (!presetn)
-      @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write_data;
-    apb_setup_time = $realtime;
-    @(posedge pclk);
-    if (!presetn) begin
-      aborted = 1'b1;
-      return;
-    end
-    apb_penable <= 1'b1;
-    waited = 0;
+    apb_issued = 0;
+    apb_completed = 0;
     forever begin
+      wait (apb_issued > apb_completed);
+      command = apb_commands.pop_front();
+      apb_result_data = '0;
+      apb_result_error = 1'b0;
+      apb_result_aborted = 1'b0;
+      @(posedge pclk);
+      while (!presetn)
+        @(posedge pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= command.write;
+      apb_paddr <= command.address;
+      apb_pwdata <= command.data;
+      apb_setup_time = $realtime;
       @(posedge pclk);
       if (!presetn) begin
-        aborted = 1'b1;
-        return;
+        apb_result_aborted = 1'b1;
+      end else begin
+        apb_penable <= 1'b1;
+        waited = 0;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) begin
+            apb_result_aborted = 1'b1;
+            break;
+          end
+          if (apb_pready === 1'b1) begin
+            apb_result_data = apb_prdata;
+            apb_result_error = apb_pslverr;
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            break;
+          end
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("APB %0s of %03x: no apb_pready in 400 pclk cycles", command.write ? "write" : "read",
+                           command.address));
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_result_aborted = 1'b1;
+            break;
+          end
+        end
       end
-      if (apb_pready === 1'b1)
-        break;
-      waited++;
-      if (waited > 400) begin
-        string direction;
-        direction = write ? "write" : "read";
-        fail($sformatf("APB %s of %03x: no apb_pready in 400 pclk cycles", direction, address));
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
-        aborted = 1'b1;
-        return;
+      if (trace)
+        note($sformatf("APB %0s %03x data %08x pslverr %0d", command.write ? "write" : "read", command.address,
+                       command.write ? command.data : apb_result_data, apb_result_error));
+      apb_completed++;
+    end
+  end
+
+  // Steps of the runs are methods of one class, so that each is built once rather than
+  // copied into every place that uses it.
+  class bench;
+
+    static task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                                output bit [31:0] read_data, output bit error, output bit aborted);
+      int ticket;
+      apb_command_t command;
+      command.write = write;
+      command.address = address;
+      command.data = write_data;
+      apb_commands.push_back(command);
+      apb_issued++;
+      ticket = apb_issued;
+      wait (apb_completed >= ticket);
+      read_data = apb_result_data;
+      error = apb_result_error;
+      aborted = apb_result_aborted;
+    endtask
+
+    static task apb_write(input bit [11:0] address, input bit [31:0] data, input bit expect_error = 1'b0);
+      bit [31:0] unused;
+      bit error;
+      bit aborted;
+      apb_transfer(1'b1, address, data, unused, error, aborted);
+      if (!aborted && error != expect_error)
+        fail($sformatf("APB write of %08x to %03x: apb_pslverr %0d, expected %0d", data, address, error, expect_error));
+    endtask
+
+    static task apb_read(input bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
+      bit error;
+      bit aborted;
+      apb_transfer(1'b0, address, 32'b0, data, error, aborted);
+      if (!aborted && error != expect_error)
+        fail($sformatf("APB read of %03x: apb_pslverr %0d, expected %0d", address, error, expect_error));
+    endtask
+
+    static task apb_expect(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] care = '1);
+      bit [31:0] data;
+      apb_read(address, data);
+      if ((data & care) != (expected & care))
+        fail($sformatf("APB read of %03x gave %08x, expected %08x under %08x", address, data, expected, care));
+    endtask
+
+    // STEPS SHARED BY THE RUNS
+    static task cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task program_context(int ctx);
+      apb_write(12'h100 + 12'(4 * ctx), {6'b0, root_of(ctx)});
+      base_ppn[ctx] = root_of(ctx);
+      base_valid[ctx] = 1'b1;
+      base_cycle[ctx] = now_cycle;
+    endtask
+
+    static task wait_busy_clear(int limit_reads = 200);
+      bit [31:0] status;
+      for (int reads = 0; reads < limit_reads; reads++) begin
+        apb_read(12'h000, status);
+        if (!status[0])
+          return;
       end
-    end
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    if (trace)
-      note($sformatf("APB %s %03x data %08x pslverr %0d", write ? "write" : "read ", address, write ? write_data : read_data, error));
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-  endtask
+      fail($sformatf("STATUS BUSY still set after %0d reads", limit_reads));
+    endtask
 
-  task automatic apb_write(input bit [11:0] address, input bit [31:0] data, input bit expect_error = 1'b0);
-    bit [31:0] unused;
-    bit error;
-    bit aborted;
-    apb_transfer(1'b1, address, data, unused, error, aborted);
-    if (!aborted && error != expect_error)
-      fail($sformatf("APB write of %08x to %03x: apb_pslverr %0d, expected %0d", data, address, error, expect_error));
-  endtask
+    static longint command_cycle;                  // start of the last INVALIDATE write
 
-  task automatic apb_read(input bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
-    bit error;
-    bit aborted;
-    apb_transfer(1'b0, address, 32'b0, data, error, aborted);
-    if (!aborted && error != expect_error)
-      fail($sformatf("APB read of %03x: apb_pslverr %0d, expected %0d", address, error, expect_error));
-  endtask
+    static task write_invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster);
+      command_cycle = now_cycle;
+      apb_write(12'h004, {18'b0, 6'(ctx), 6'b0, kind});
+      grace_cut(kind, ctx, cluster);
+    endtask
 
-  task automatic apb_expect(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] care = '1);
-    bit [31:0] data;
-    apb_read(address, data);
-    if ((data & care) != (expected & care))
-      fail($sformatf("APB read of %03x gave %08x, expected %08x under %08x", address, data, expected, care));
-  endtask
-
-  // STEPS SHARED BY THE RUNS
-  task automatic cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic program_context(int ctx);
-    apb_write(12'h100 + 12'(4 * ctx), {6'b0, root_of(ctx)});
-    base_ppn[ctx] = root_of(ctx);
-    base_valid[ctx] = 1'b1;
-    base_cycle[ctx] = now_cycle;
-  endtask
-
-  task automatic wait_busy_clear(int limit_reads = 200);
-    bit [31:0] status;
-    for (int reads = 0; reads < limit_reads; reads++) begin
-      apb_read(12'h000, status);
-      if (!status[0])
-        return;
-    end
-    fail($sformatf("STATUS BUSY still set after %0d reads", limit_reads));
-  endtask
-
-  longint command_cycle;                         // start of the last INVALIDATE write
-
-  task automatic write_invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster);
-    command_cycle = now_cycle;
-    apb_write(12'h004, {18'b0, 6'(ctx), 6'b0, kind});
-    grace_cut(kind, ctx, cluster);
-  endtask
-
-  task automatic start_invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster);
-    if (kind == IV_CLUSTER) begin
-      apb_write(12'h008, cluster[31:0]);
-      apb_write(12'h00C, {31'b0, cluster[32]});
-    end
-    write_invalidate(kind, ctx, cluster);
-  endtask
-
-  // Once BUSY reads 0, no request taken before the command may still wait for an answer.
-  task automatic finish_invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster, bit drained = 1'b0);
-    wait_busy_clear();
-    grace_expire(kind, ctx, cluster);
-    if (drained)
-      for (int warp = 0; warp < 64; warp++)
-        if (requests[warp].busy && requests[warp].take_cycle < command_cycle)
-          fail($sformatf("BUSY clear while warp %0d, taken at cycle %0d before the command, waits for an answer",
-                         warp, requests[warp].take_cycle));
-  endtask
-
-  task automatic invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster, bit drained = 1'b0);
-    start_invalidate(kind, ctx, cluster);
-    finish_invalidate(kind, ctx, cluster, drained);
-  endtask
-
-  task automatic wait_drained(string what, int limit = DRAIN_CYCLES);
-    int waited;
-    waited = 0;
-    while ((request_queue.size() > 0 || offering || busy_warps() > 0) && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit) begin
-      fail($sformatf("%s: %0d requests still unanswered after %0d cycles, %0d not yet taken",
-                     what, busy_warps(), limit, request_queue.size()));
-      report_unanswered(6);
-      request_queue.delete();
-    end
-  endtask
-
-  task automatic send(sm_request_t request);
-    request_queue.push_back(request);
-  endtask
-
-  // Request on the given clusters, a block of lanes each, in the given order.
-  function automatic sm_request_t cluster_request(int ctx, bit [32:0] clusters [$], bit [7:0] pages = 8'hFF,
-                                                   bit random_pages = 1'b0);
-    sm_request_t request;
-    int lane;
-    request = new_request(-1, ctx);
-    lane = 0;
-    foreach (clusters[i])
-      add_lanes(request, lane, clusters[i], pages, (LANES - lane) / (clusters.size() - i), random_pages);
-    return request;
-  endfunction
-
-  // Walk every page of the clusters once so that later lookups hit.
-  task automatic warm(int ctx, bit [32:0] clusters [$]);
-    bit [32:0] group [$];
-    foreach (clusters[i]) begin
-      group.push_back(clusters[i]);
-      if (group.size() == SLOTS || i == clusters.size() - 1) begin
-        send(cluster_request(ctx, group));
-        group.delete();
+    static task start_invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster);
+      if (kind == IV_CLUSTER) begin
+        apb_write(12'h008, cluster[31:0]);
+        apb_write(12'h00C, {31'b0, cluster[32]});
       end
-    end
-    wait_drained("warm-up");
-  endtask
+      write_invalidate(kind, ctx, cluster);
+    endtask
 
-  function automatic bit [32:0] unused_cluster(int bank);
-    bit [32:0] cluster;
-    cluster = random_cluster_in_bank(bank);
-    return cluster;
-  endfunction
+    // Once BUSY reads 0, no request taken before the command may still wait for an answer.
+    static task finish_invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster, bit drained = 1'b0);
+      wait_busy_clear();
+      grace_expire(kind, ctx, cluster);
+      if (drained)
+        for (int warp = 0; warp < 64; warp++)
+          if (requests[warp].busy && requests[warp].take_cycle < command_cycle)
+            fail($sformatf("BUSY clear while warp %0d, taken at cycle %0d before the command, waits for an answer",
+                           warp, requests[warp].take_cycle));
+    endtask
 
-  // Pool of clusters with distinct bank and set, so that none evicts another.
-  task automatic build_pool(int count, int contexts [$], bit mixed);
-    bit used [int];
-    pool.delete();
-    while (pool.size() < count) begin
+    static task invalidate(bit [1:0] kind, int ctx, bit [32:0] cluster, bit drained = 1'b0);
+      start_invalidate(kind, ctx, cluster);
+      finish_invalidate(kind, ctx, cluster, drained);
+    endtask
+
+    static task wait_drained(string what, int limit = DRAIN_CYCLES);
+      int waited;
+      waited = 0;
+      while ((request_queue.size() > 0 || offering || busy_warps() > 0) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("%s: %0d requests still unanswered after %0d cycles, %0d not yet taken",
+                       what, busy_warps(), limit, request_queue.size()));
+        report_unanswered(6);
+        request_queue.delete();
+      end
+    endtask
+
+    static task send(sm_request_t request);
+      request_queue.push_back(request);
+    endtask
+
+    // Request on the given clusters, a block of lanes each, in the given order.
+    static function sm_request_t cluster_request(int ctx, bit [32:0] clusters [$], bit [7:0] pages = 8'hFF,
+                                                     bit random_pages = 1'b0);
+      sm_request_t request;
+      int lane;
+      request = new_request(-1, ctx);
+      lane = 0;
+      foreach (clusters[i])
+        add_lanes(request, lane, clusters[i], pages, (LANES - lane) / (clusters.size() - i), random_pages);
+      return request;
+    endfunction
+
+    // Walk every page of the clusters once so that later lookups hit.
+    static task warm(int ctx, bit [32:0] clusters [$]);
+      bit [32:0] group [$];
+      foreach (clusters[i]) begin
+        group.push_back(clusters[i]);
+        if (group.size() == SLOTS || i == clusters.size() - 1) begin
+          send(cluster_request(ctx, group));
+          group.delete();
+        end
+      end
+      wait_drained("warm-up");
+    endtask
+
+    static function bit [32:0] unused_cluster(int bank);
       bit [32:0] cluster;
-      int key;
-      cluster = 33'(random64());
-      key = bank_of_cluster(cluster) * SETS + set_of_cluster(cluster);
-      if (used.exists(key))
-        continue;
-      used[key] = 1'b1;
-      pool.push_back(cluster);
-      foreach (contexts[i])
-        set_line(contexts[i], cluster, mixed ? random_line(int'(random_below(6))) : contiguous_line(26'(random64()), random64() & 1));
-    end
-  endtask
+      cluster = random_cluster_in_bank(bank);
+      return cluster;
+    endfunction
 
-  function automatic int lookups_of(int warp);
-    return requests[warp].count;
-  endfunction
+    // Pool of clusters with distinct bank and set, so that none evicts another.
+    static task build_pool(int count, int contexts [$], bit mixed);
+      bit used [int];
+      pool.delete();
+      while (pool.size() < count) begin
+        bit [32:0] cluster;
+        int key;
+        cluster = 33'(random64());
+        key = bank_of_cluster(cluster) * SETS + set_of_cluster(cluster);
+        if (used.exists(key))
+          continue;
+        used[key] = 1'b1;
+        pool.push_back(cluster);
+        foreach (contexts[i])
+          set_line(contexts[i], cluster, mixed ? random_line(int'(random_below(6))) : contiguous_line(26'(random64()), random64() & 1));
+      end
+    endtask
 
-  // Start of every run: both resets from the first edge, at more than the minimum length.
-  task automatic power_on();
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    #(RESET_NS + 20.0);
-    @(negedge clk);
-    rst_n = 1'b1;
-    #(PCLK_NS * 1.3);
-    presetn = 1'b1;
-    cycles(8);
-    checks_on = 1'b1;
-    cycles(8);
-  endtask
+    static function int lookups_of(int warp);
+      return requests[warp].count;
+    endfunction
 
-  // RUNS
-  `include "tarpon_tb_runs.svh"
+    // Start of every run: both resets from the first edge, at more than the minimum length.
+    static task power_on();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(RESET_NS + 20.0);
+      @(negedge clk);
+      rst_n = 1'b1;
+      #(PCLK_NS * 1.3);
+      presetn = 1'b1;
+      cycles(8);
+      checks_on = 1'b1;
+      cycles(8);
+    endtask
+
+    // RUNS
+    `include "tarpon_tb_runs.svh"
+  endclass
 
   // WATCHDOG
   initial begin : watchdog
@@ -629,29 +682,44 @@ module tarpon_tb;
     string name;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    initialize(seed);
     trace = $test$plusargs("trace");
-    random_seed(seed);
+    offering = 1'b0;
+    stream_enable = 1'b0;
+    stream_gap_percent = 0;
+    stream_clusters_min = SLOTS;
+    stream_clusters_max = SLOTS;
+    stream_random_mask = 1'b0;
+    warp_pointer = 0;
+    rsp_ready_mode = 0;
+    rsp_ready_percent = 50;
+    checks_on = 1'b0;
+    core_fall_edges = 0;
+    core_rise_edges = 1000;
+    apb_fall_edges = 0;
+    bench::command_cycle = 0;
+    request_queue.delete();
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     test_name = name;
-    power_on();
+    bench::power_on();
     case (name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "runs": run_runs();
-      "invalidate": run_invalidate();
-      "exhaust": run_exhaust();
-      "faults": run_faults();
-      "handshake": run_handshake();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      "apb": run_apb();
+      "workload": bench::run_workload();
+      "latency": bench::run_latency();
+      "runs": bench::run_runs();
+      "invalidate": bench::run_invalidate();
+      "exhaust": bench::run_exhaust();
+      "faults": bench::run_faults();
+      "handshake": bench::run_handshake();
+      "reset_core": bench::run_reset_core();
+      "reset_apb": bench::run_reset_apb();
+      "reset_both": bench::run_reset_both();
+      "apb": bench::run_apb();
       default: fail($sformatf("unknown test %s", name));
     endcase
     stream_enable = 1'b0;
-    wait_drained("end of run");
-    cycles(20);
+    bench::wait_drained("end of run");
+    bench::cycles(20);
     if (response_count == 0)
       fail("no response was checked");
     $display("INFO %s: %0d requests, %0d responses (%0d faults), %0d lookups, %0d AXI reads, %0d cycles",

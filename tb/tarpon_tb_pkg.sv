@@ -1,8 +1,8 @@
 package tarpon_tb_pkg;
-  import tarpon_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import tarpon_pkg::*;
 
   // RUN STATE
   longint now_cycle;
@@ -571,5 +571,49 @@ package tarpon_tb_pkg;
   int outstanding_reads;
   int line_reads [bit [37:0]];                   // reads by 64-byte line
   bit check_read_targets = 1'b1;
+
+  function automatic int leaf_reads(bit [37:0] line);
+    return line_reads.exists(line) ? line_reads[line] : 0;
+  endfunction
+
+  // Every variable is set here, because a netlist run may start the bench's variables at random.
+  function automatic void initialize(int unsigned seed);
+    random_seed(seed);
+    now_cycle = 0;
+    error_count = 0;
+    printed_errors = 0;
+    repeats.delete();
+    words.delete();
+    table_pages.delete();
+    next_table = 26'h0100000;
+    for (int ctx = 0; ctx < 64; ctx++) begin
+      root_made[ctx] = 1'b0;
+      base_valid[ctx] = 1'b0;
+      base_cycle[ctx] = 0;
+    end
+    grace.delete();
+    axi_errors.delete();
+    for (int warp = 0; warp < 64; warp++) begin
+      requests[warp].busy = 1'b0;
+      warp_reserved[warp] = 1'b0;
+    end
+    completed_lookups = 0;
+    taken_requests = 0;
+    response_count = 0;
+    fault_responses = 0;
+    latency_min = 4;
+    latency_max = 24;
+    arready_mode = 0;
+    rvalid_gap_percent = 0;
+    error_percent = 0;
+    hold_all = 1'b0;
+    hold_lines.delete();
+    error_targets.delete();
+    error_hits = 0;
+    read_count = 0;
+    outstanding_reads = 0;
+    line_reads.delete();
+    check_read_targets = 1'b1;
+  endfunction
 
 endpackage

@@ -1,5 +1,5 @@
 // WORKLOAD
-task automatic run_workload();
+static task run_workload();
   localparam int WINDOW = 3000;
   longint lookups_before;
   longint reads_before;
@@ -37,7 +37,7 @@ task automatic run_workload();
 endtask
 
 // HIT LATENCY
-task automatic run_latency();
+static task run_latency();
   bit [32:0] clusters [$];
   bit [32:0] order [$];
   int worst [NUM_BANKS];
@@ -116,7 +116,7 @@ task automatic run_latency();
 endtask
 
 // MISSES, MERGES AND REPLAYS OF MIXED LEAF LINES
-task automatic run_runs();
+static task run_runs();
   bit [32:0] special [$];
   bit [32:0] scattered;
   bit [7:0][63:0] line;
@@ -189,7 +189,7 @@ task automatic run_runs();
     while (request_queue.size() > 0 || offering)
       cycles(1);
     high_warp = (warp_pointer + 63) % 64;
-    reads_at_take = line_reads.exists(address) ? line_reads[address] : 0;
+    reads_at_take = leaf_reads(address);
     reads_at_answer = -1;
     for (int joiner = 0; joiner < 100 && reads_at_answer < 0; joiner++) begin
       request = new_request(-1, 1);
@@ -199,13 +199,13 @@ task automatic run_runs();
       for (int wait_cycle = 0; wait_cycle < 12; wait_cycle++) begin
         cycles(1);
         if (!requests[high_warp].busy && reads_at_answer < 0)
-          reads_at_answer = line_reads[address];
+          reads_at_answer = leaf_reads(address);
       end
     end
     wait_drained("rotating walk order");
     if (reads_at_answer < 0) begin
       fail("the page-7 lookup was not answered while lookups kept joining");
-      reads_at_answer = line_reads[address];
+      reads_at_answer = leaf_reads(address);
     end
     note($sformatf("page 7 answered after %0d leaf reads of its cluster", reads_at_answer - reads_at_take));
     if (reads_at_answer - reads_at_take > PAGES + 1)
@@ -237,19 +237,19 @@ task automatic run_runs();
     while (request_queue.size() > 0 || offering)
       cycles(1);
     high_warp = (warp_pointer + 63) % 64;
-    reads_at_take = line_reads.exists(address) ? line_reads[address] : 0;
+    reads_at_take = leaf_reads(address);
     answered_reads = -1;
     for (int walk = 0; walk < 20 && answered_reads < 0; walk++) begin
       int reads_now;
-      reads_now = line_reads[address];
+      reads_now = leaf_reads(address);
       request = new_request(-1, 1);
       lane = 0;
       add_lanes(request, lane, scattered, walk % 2 == 0 ? 8'h01 : 8'h02, 2, 1'b0);
       send(request);
-      for (int waited = 0; waited < 200 && line_reads[address] == reads_now; waited++) begin
+      for (int waited = 0; waited < 200 && leaf_reads(address) == reads_now; waited++) begin
         cycles(1);
         if (!requests[high_warp].busy && answered_reads < 0)
-          answered_reads = line_reads[address] - reads_at_take;
+          answered_reads = leaf_reads(address) - reads_at_take;
       end
     end
     wait_drained("page 7 behind alternating low pages");
@@ -264,21 +264,21 @@ task automatic run_runs();
 endtask
 
 // INVALIDATION
-int leaf_reads_before;
+static int leaf_reads_before;
 
-task automatic change_line(int ctx, bit [32:0] cluster, bit [7:0][63:0] line);
+static task change_line(int ctx, bit [32:0] cluster, bit [7:0][63:0] line);
   for (int page = 0; page < PAGES; page++)
     grace_add(ctx, {cluster, 3'(page)});
   set_line(ctx, cluster, line);
 endtask
 
-task automatic check_cluster(int ctx, bit [32:0] cluster);
+static task check_cluster(int ctx, bit [32:0] cluster);
   send(cluster_request(ctx, '{cluster}));
   wait_drained("check after invalidation");
 endtask
 
 // Four warm ways in the set of the cluster, so that its install evicts a valid entry.
-task automatic fill_set(int ctx, bit [32:0] cluster);
+static task fill_set(int ctx, bit [32:0] cluster);
   bit [32:0] ways [$];
   for (int way = 0; way < WAYS; way++) begin
     bit [32:0] other;
@@ -289,7 +289,7 @@ task automatic fill_set(int ctx, bit [32:0] cluster);
   warm(ctx, ways);
 endtask
 
-task automatic run_invalidate();
+static task run_invalidate();
   bit [1:0] kinds [3];
   kinds = '{IV_ALL, IV_CONTEXT, IV_CLUSTER};
   for (int ctx = 1; ctx <= 3; ctx++)
@@ -473,23 +473,23 @@ task automatic run_invalidate();
 endtask
 
 // Hold the leaf line of a cluster in the memory model.
-function automatic bit [37:0] hold_leaf(int ctx, bit [32:0] cluster);
+static function bit [37:0] hold_leaf(int ctx, bit [32:0] cluster);
   bit [37:0] address;
   address = leaf_line_address(ctx, cluster);
   hold_lines[address] = 1'b1;
-  leaf_reads_before = line_reads.exists(address) ? line_reads[address] : 0;
+  leaf_reads_before = leaf_reads(address);
   return address;
 endfunction
 
-task automatic wait_leaf_read(bit [37:0] address);
-  for (int waited = 0; waited < 400 && (line_reads.exists(address) ? line_reads[address] : 0) == leaf_reads_before; waited++)
+static task wait_leaf_read(bit [37:0] address);
+  for (int waited = 0; waited < 400 && leaf_reads(address) == leaf_reads_before; waited++)
     cycles(1);
-  if ((line_reads.exists(address) ? line_reads[address] : 0) == leaf_reads_before)
+  if (leaf_reads(address) == leaf_reads_before)
     fail($sformatf("the leaf line at %010x was never read", address));
 endtask
 
 // Clear the upper entry of a cluster at one level; its old translations stay allowed until an invalidation.
-task automatic clear_upper(int ctx, bit [32:0] cluster, int level);
+static task clear_upper(int ctx, bit [32:0] cluster, int level);
   bit [37:0] address;
   for (int page = 0; page < PAGES; page++)
     grace_add(ctx, {cluster, 3'(page)});
@@ -498,7 +498,7 @@ task automatic clear_upper(int ctx, bit [32:0] cluster, int level);
 endtask
 
 // EXHAUSTION OF ONE BANK
-task automatic run_exhaust();
+static task run_exhaust();
   bit [32:0] crowd [$];
   program_context(1);
   for (int i = 0; i < 40; i++) begin
@@ -593,7 +593,7 @@ task automatic run_exhaust();
   end
 endtask
 
-function automatic sm_request_t pool_request_of(int ctx, int count);
+static function sm_request_t pool_request_of(int ctx, int count);
   bit [32:0] picked [$];
   while (picked.size() < count) begin
     bit [32:0] cluster;
@@ -609,7 +609,7 @@ function automatic sm_request_t pool_request_of(int ctx, int count);
 endfunction
 
 // FAULTS
-task automatic expect_faults(int ctx, bit [32:0] cluster, bit must_fault, string what);
+static task expect_faults(int ctx, bit [32:0] cluster, bit must_fault, string what);
   longint faults_before;
   faults_before = fault_responses;
   send(cluster_request(ctx, '{cluster}));
@@ -620,7 +620,7 @@ task automatic expect_faults(int ctx, bit [32:0] cluster, bit must_fault, string
     fail($sformatf("%s: cluster %09x of ctx %0d faulted", what, cluster, ctx));
 endtask
 
-task automatic run_faults();
+static task run_faults();
   bit [32:0] cluster;
   longint reads_before;
   program_context(1);
@@ -695,7 +695,7 @@ task automatic run_faults();
 endtask
 
 // HANDSHAKES
-task automatic run_handshake();
+static task run_handshake();
   program_context(1);
   program_context(2);
   build_pool(64, '{1, 2}, 1'b1);
@@ -726,29 +726,27 @@ task automatic run_handshake();
 endtask
 
 // RESETS
-task automatic core_reset_pulse(real length_ns);
+static task core_reset_pulse(real length_ns);
   rst_n = 1'b0;
   #(length_ns);
   rst_n = 1'b1;
 endtask
 
-task automatic apb_reset_pulse(real length_ns);
+static task apb_reset_pulse(real length_ns);
   presetn = 1'b0;
   #(length_ns);
   presetn = 1'b1;
 endtask
 
 // Length of an APB write, setup edge to completion, in ns.
-task automatic measure_apb(output real length_ns);
-  realtime start;
+static task measure_apb(output real length_ns);
   program_context(9);
-  start = apb_setup_time;
   length_ns = $realtime - apb_setup_time;
   note($sformatf("an APB write takes %0.1f ns", length_ns));
 endtask
 
 // Traffic with every walk slot busy, the core reset at the minimum length, then translations again.
-task automatic reset_in_traffic(int round);
+static task reset_in_traffic(int round);
   bit [31:0] data;
   bit error;
   bit aborted;
@@ -759,7 +757,7 @@ task automatic reset_in_traffic(int round);
   if (outstanding_reads < WALK_SLOTS)
     fail($sformatf("only %0d walk reads outstanding before the core reset", outstanding_reads));
   cycles(10);
-  #(0.1 * round);
+  #(0.13 + 0.2 * round);
   core_reset_pulse(RESET_NS);
   hold_all = 1'b0;
 
@@ -780,7 +778,7 @@ task automatic reset_in_traffic(int round);
 endtask
 
 // Reset at each clk step of an APB write to PT_BASE[ctx].
-task automatic reset_sweep(bit core, bit apb, int ctx, real length_ns);
+static task reset_sweep(bit core, bit apb, int ctx, real length_ns);
   int steps;
   steps = int'((length_ns + 4.0 * PCLK_NS) / period_ns) + 1;
   for (int step = 0; step < steps; step++) begin
@@ -803,7 +801,7 @@ task automatic reset_sweep(bit core, bit apb, int ctx, real length_ns);
       apb_transfer(1'b1, address, value, unused, error, aborted);
       begin
         @(posedge pclk);
-        #(step * period_ns);
+        #(0.05 + step * period_ns);
         if (core && apb) begin
           fork
             core_reset_pulse(RESET_NS);
@@ -850,7 +848,7 @@ task automatic reset_sweep(bit core, bit apb, int ctx, real length_ns);
   end
 endtask
 
-task automatic run_reset_core();
+static task run_reset_core();
   real length_ns;
   program_context(1);
   program_context(2);
@@ -869,7 +867,7 @@ task automatic run_reset_core();
   stream_enable = 1'b0;
 endtask
 
-task automatic run_reset_apb();
+static task run_reset_apb();
   real length_ns;
   program_context(1);
   build_pool(64, '{1}, 1'b1);
@@ -898,7 +896,7 @@ task automatic run_reset_apb();
   stream_enable = 1'b0;
 endtask
 
-task automatic run_reset_both();
+static task run_reset_both();
   real length_ns;
   program_context(1);
   program_context(2);
@@ -927,7 +925,7 @@ task automatic run_reset_both();
 endtask
 
 // REGISTERS
-task automatic run_apb();
+static task run_apb();
   bit [31:0] data;
   bit [11:0] unmapped [$];
   bit [32:0] target;

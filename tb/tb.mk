@@ -43,14 +43,14 @@ define tb_run
 	    echo "FAIL $(3) ($$seconds s, exit $$status)"; \
 	    echo $(3) >> $(TB_BUILD)/failed; \
 	  fi
+
 endef
 
 .PHONY: bench bench-four-banks bench-random-start refmodel
 
 bench: $(TB_BUILD)/eight/$(TB_TOP)
 	@rm -f $(TB_BUILD)/failed
-	$(foreach test,$(TB_TESTS),$(call tb_run,$(TB_BUILD)/eight/$(TB_TOP),$(test),$(test))
-	)
+	$(foreach test,$(TB_TESTS),$(call tb_run,$(TB_BUILD)/eight/$(TB_TOP),$(test),$(test)))
 	@if [ -f $(TB_BUILD)/failed ]; then echo "$$(wc -l < $(TB_BUILD)/failed) of $(words $(TB_TESTS)) runs failed"; exit 1; fi
 	@echo "$(words $(TB_TESTS)) passed, 0 failed"
 
@@ -63,13 +63,12 @@ bench-four-banks: $(TB_BUILD)/four/$(TB_TOP)
 	@echo "1 passed, 0 failed"
 
 # Four-state run of both resets from random register contents in the design.
+TB_SIM_SOURCES = --top $(TB_TOP) -Itb $(TB_RTL) $(TB_MODELS) $(TB_FILES)
+
 bench-random-start:
 	@test -n "$(SIM_RUN)" -a -n "$(SIM_RANDOM_START)" || { echo "SIM_RUN and SIM_RANDOM_START are not set"; exit 1; }
-	@mkdir -p $(TB_BUILD)/random
 	@rm -f $(TB_BUILD)/failed
-	$(foreach start,$(TB_RANDOM_STARTS),$(call tb_run,$(SIM_RUN) $(call SIM_RANDOM_START,$(start)) \
-	  --top $(TB_TOP) -Itb $(TB_RTL) $(TB_MODELS) $(TB_FILES),reset_both,random_start_$(start))
-	)
+	$(foreach start,$(TB_RANDOM_STARTS),$(call tb_run,$(SIM_RUN) $(call SIM_RANDOM_START,$(start)) $(TB_SIM_SOURCES),reset_both,random_start_$(start)))
 	@if [ -f $(TB_BUILD)/failed ]; then exit 1; fi
 	@echo "$(words $(TB_RANDOM_STARTS)) passed, 0 failed"
 
