@@ -304,3 +304,4 @@ ci-flow:
 	done; \
 	for level in $(LEVELS); do echo "$$level stage seconds: $$(tr '\n' ' ' < $(FLOW)/$$level/logs/times.txt)"; done; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
+include ci.mk
