@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Equivalence of a level's last netlist with its RTL. Usage: tools/equiv.sh LEVEL NETLIST SOURCES...
+set -euo pipefail
+level=$1 netlist=$2
+shift 2
+work=build/equiv/$level
+rm -rf "$work"
+mkdir -p "$work/in"
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# LIBRARIES
+# Every flavour that the netlist uses, unpacked, with the SRAMs as boxes.
+libs=()
+for group in AO INVBUF OA SEQ SIMPLE; do
+  for vt in L SL; do
+    flavour=$([ $vt = L ] && echo LVT || echo SLVT)
+    file=$(ls $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib* | head -1)
+    case $file in
+      *.gz) zcat "$file" > "$work/in/${group}_${flavour}.lib" ;;
+      *) cp "$file" "$work/in/${group}_${flavour}.lib" ;;
+    esac
+    libs+=("in/${group}_${flavour}.lib")
+  done
+done
+
+# REFERENCE AND CANDIDATE
+# Scan ports are not in the RTL's function: the reference loses scan_out and the candidate
+# holds scan_en at 0.
+lib_options=()
+for lib in "${libs[@]}"; do lib_options+=(--lib "$work/$lib"); done
+gatesyn ref --top "$level" "${lib_options[@]}" --blackbox fakeram_256x64 --blackbox fakeram7_128x64 --blackbox tlb_bank --remove-port scan_out \
+  -o "$work/in/reference.v" --findings "$work/in/findings.txt" "$@" tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv > "$work/ref.log" 2>&1
+python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header = re.sub(r"\s*scan_out,", "", text[:header_end])
+header = re.sub(r",\s*scan_out\s*$", "", header)
+body = re.sub(r"output (\[\d+:0\] )?scan_out;", lambda m: "wire " + (m.group(1) or "") + "scan_out;", text[header_end:], count=1)
+open(sys.argv[2], "w").write(header + body)
+PY
+cp -r "build/flow/$level/stages" "$work/in/stages"
+
+# JOB
+lib_list=$(printf "'%s', " "${libs[@]}")
+clocks="['clk']"
+[ "$level" = tarpon_tlb ] && clocks="['clk', 'pclk']"
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: $clocks
+constants: {scan_en: 0}
+control_rule: off
+hints: ['in/stages']
+report_json: report.json
+budget_wall_s: 1500
+JOB
+cd "$work"
+eqcheck --config job.yaml > equiv.log 2>&1
