@@ -130,7 +130,8 @@ $(FLOW)/%/9_final.odb: $(FLOW)/%/sums/final
 
 # GDS
 # The platform's layer map, the kit's cell layouts, and at the top the bank's own GDS. The
-# SRAMs have no layout.
+# SRAMs have no layout. KLayout takes a relative LEF path from the DEF's folder, so every path
+# it gets is absolute.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
@@ -144,8 +145,8 @@ $(FLOW)/%/sums/gds: $(FLOW)/%/9_final.odb flow/stream.py $$(BLOCK_GDS_$$*) $$(BL
 $(FLOW)/%/9_final.gds: $(FLOW)/%/sums/gds
 	@start=$$(date +%s); \
 	$(STREAM_RUN) flow/stream.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(@D)/9_final.def \
-	  -rd top=$* -rd lefs="$(STREAM_LEFS) $(BLOCK_LEFS_$*)" -rd cell_gds="$(CELL_GDS)" \
-	  -rd block_gds="$(BLOCK_GDS_$*)" -rd empty_cells='fakeram.*' -rd out=$@ > $(@D)/logs/stream.log 2>&1 \
+	  -rd top=$* -rd lefs="$(STREAM_LEFS) $(abspath $(BLOCK_LEFS_$*))" -rd cell_gds="$(CELL_GDS)" \
+	  -rd block_gds="$(abspath $(BLOCK_GDS_$*))" -rd empty_cells='fakeram.*' -rd out=$@ > $(@D)/logs/stream.log 2>&1 \
 	  || { tail -20 $(@D)/logs/stream.log; rm -f $@; exit 1; }; \
 	sed -i '/^stream /d' $(@D)/logs/times.txt; echo "stream $$(( $$(date +%s) - start ))" >> $(@D)/logs/times.txt
 
@@ -287,13 +288,14 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
 # CI FLOW
 # Every level at full size through routing and GDS, as far as it goes; then each level's final
-# figures against signoff/pending, the project's layout checks, and early sign-off on each
-# placed DEF. Every part runs, and the target fails if any part failed. The wall time of each
+# figures against signoff/pending, the scan shift simulation, the project's layout checks, and
+# early sign-off on each placed DEF. Every part runs, and the target fails if any part failed. The wall time of each
 # stage is printed at the end.
 ci-flow:
 	@status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k tlb_bank-gds tarpon_tlb-gds || status=1; \
 	for level in $(LEVELS); do $(FLOW_CHECK) $$level $(FLOW)/$$level signoff/pending || status=1; done; \
+	$(MAKE) --no-print-directory -k scan-shift || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	for level in $(LEVELS); do \
 	  if [ -f $(FLOW)/$$level/5_place.def ]; then \

@@ -211,10 +211,12 @@ cells and nets, and 10% on the SRAMs' delays and checks.
      - the APB handshake's synchronized levels and its held command and response
 
 In the functional mode the scan ports have no exception. The tester holds them
-still, and they are timed from the mean clock arrival with no delay, so that
-every link of every chain has a setup and a hold check in both modes and the
-timing views keep the bank's scan arcs. A false path there left the first flop
-of each chain and every scan output unconstrained.
+still, and they are timed from the mean clock arrival with 100 ps outside (0 ps
+for hold), so that every link of every chain has a setup and a hold check in
+both modes and the timing views keep the bank's scan arcs. A false path there
+left the first flop of each chain and every scan output unconstrained. The
+sign-off configurations give these ports a budget of [0, 0.1] ns; one of [0, 0]
+was refused.
 
 The timing views of each level are written from its functional SDC without the
 port driver (``::timing_view``), one corner in each session.
@@ -353,13 +355,15 @@ aimed at the register pins at SS and a skew bound of 25 ps. Sign-off's limit is
      - 6.0 / 3.9 ps
      - 47.4 ps
    * - ``tarpon_tlb``
-     - TOP_MEAN_SS
-     - TOP_MEAN_FF
-     - TOP_PORT_SKEW
-     - TOP_SLEW
+     - 629.2 ps
+     - 394.2 ps
+     - 85.4 / 65.2 ps
+     - 147.6 ps
 
-The bank's figures are the flow's final report with extracted parasitics; the
-spec limit on port registers is 5% of the period or 30 ps.
+Both rows are the flow's final report with extracted parasitics. The top's rest
+on a layout that the router left with markers, so its clock slew and skew are
+not a tree's figures. The specification's limit on port registers is 5% of the
+period or 30 ps.
 
 Routing
 -------
@@ -369,8 +373,8 @@ to M7 with M8 and M9 for supply straps. Clock nets use M4 and up. Each level
 is globally routed first and repaired on the global routes (electrical
 limits, setup, hold), and a few port pins that hold repair leaves get one fast
 buffer each where setup allows (``flow/hold.tcl``). The global route is judged
-before detailed routing: the bank had no overflow and was within 7 ps of
-setup. The spine of the top is measured by ``scripts/congestion_map.tcl`` from
+before detailed routing: the bank ended without overflow (its tightest gcells
+at 100%), at -6.2 ps of setup before repair and +1.9 ps after it. The spine of the top is measured by ``scripts/congestion_map.tcl`` from
 the global route guides.
 
 After detailed routing the antenna rules are checked (ASAP7 has none), the rows
@@ -413,16 +417,16 @@ Routed results
      - ``tarpon_tlb``
    * - Setup WNS, SS, extracted
      - +0.5 ps (sign-off +3.6 ps)
-     - TOP_SETUP
+     - -262.9 ps
    * - Hold WNS, FF, extracted
      - +2.7 ps (sign-off +1.4 ps)
-     - TOP_HOLD
+     - -35.7 ps
    * - Router markers
      - 0
-     - TOP_DRC
+     - 23,696
    * - Utilization (cells, taps and macros over the core)
      - 62.6%
-     - TOP_UTIL
+     - 70% with the banks
    * - Static drop, worst rail
      - 0.46% (limit 0.5%)
      - not run
@@ -440,9 +444,11 @@ CI flow
 
 ``make ci-flow`` builds every level at full size as far as it goes (through
 routing and GDS), holds each level's final figures to ``signoff/pending``
-(``tools/flow_check.tcl``), runs the project's layout checks (``make checks``)
-and ``signoff run --early`` on each placed DEF, and prints the wall time of
-every stage. It fails on an unconstrained endpoint, an SDC line that matches
+(``tools/flow_check.tcl``), runs the scan shift simulation of both routed
+netlists, the project's layout checks (``make checks``) and ``signoff run
+--early`` on each placed DEF, and prints the wall time of every stage. From a
+clean build folder it took 24 minutes on eight threads, 17 of them in the
+top's stages (13 in its detailed route); the run record has the stages. It fails on an unconstrained endpoint, an SDC line that matches
 nothing, an illegal macro, a supply pin on no net, an unrouted net, and on
 router markers or negative slack (setup or hold, either mode) that
 ``signoff/pending`` does not list under the level's ``routing`` or ``slack``

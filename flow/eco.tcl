@@ -9,9 +9,10 @@ foreach scene $corners {
 }
 
 # ROUTED TIMING
+# The worst path of each path group, and the worst of those.
 proc worst {side} {
-  set path [find_timing_paths -path_delay $side -group_path_count 1]
-  expr {[llength $path] ? [get_property [lindex $path 0] slack] : 0}
+  set paths [find_timing_paths -path_delay $side -group_path_count 1]
+  expr {[llength $paths] ? [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] : 0}
 }
 puts [format "routed: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 

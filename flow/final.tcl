@@ -28,9 +28,13 @@ foreach scene $corners {
 }
 
 # SLACK
+# The worst path of each path group, and the worst of those.
 proc worst {side scene} {
-  set path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-  expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}
+  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+  if {![llength $paths]} {
+    return none
+  }
+  format %.1f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 foreach scene $corners {
   report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack -digits 1 > $reports/9_final_setup_$scene.rpt
@@ -47,6 +51,8 @@ figure hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd
 
 # CONSTRAINTS AND LIMITS
 check_setup -verbose > $reports/9_final_check_setup.rpt
+# Endpoints that check_setup lists but that a set_max_delay bounds (the reset pins' first
+# synchronizer stages) keep a timed path, as sign-off counts them.
 set unconstrained 0
 set in_list 0
 with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
@@ -54,7 +60,11 @@ foreach line [split $text \n] {
   if {[regexp {unconstrained} $line]} {
     set in_list 1
   } elseif {$in_list && [string trim $line] ne ""} {
-    incr unconstrained
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![llength [find_timing_paths -path_delay max -to $pin -group_path_count 1]]} {
+      incr unconstrained
+    }
   }
 }
 figure unconstrained_endpoints $unconstrained
@@ -97,6 +107,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
                   ? [get_fanout -from $port -endpoints_only -only_cells]
                   : [get_fanin -to $port -startpoints_only -only_cells]}]
   foreach cell $ends {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
     if {[get_property [get_property $cell liberty_cell] is_sequential] && ![get_property [get_property $cell liberty_cell] is_clock_gate]} {
       dict set port_registers [get_full_name $cell] 1
     }

@@ -10,8 +10,12 @@ proc pad_hold {margin reserve buffer estimate} {
     set fixed 0
     foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-      if {[get_property $path slack] < $target && [get_property [lindex $setup 0] slack] > $reserve} {
+      set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {![llength $setup_paths]} {
+        continue
+      }
+      set setup [tcl::mathfunc::min {*}[lmap each $setup_paths { get_property $each slack }]]
+      if {[get_property $path slack] < $target && $setup > $reserve} {
         insert_buffer -buffer_cell $buffer -load_pins [list $pin] -buffer_name hold_fix -net_name hold_fix
         incr fixed
       }

@@ -30,8 +30,9 @@ for path in cell_files:
     layout.read(path)
 
 # BLOCKS
-# A block's own cells (its top and its vias) are renamed under the block's name, and its copies
-# of kit cells are emptied, so that only the kit's layout of each cell remains.
+# A block's own cells (its vias) are renamed under the block's name, and its copies of kit cells
+# are emptied, so that only the kit's layout of each cell remains. Cells without layout (the
+# SRAMs) keep their names, so that each stays one black box.
 kit_cells = set()
 for path in cell_files:
     kit = pya.Layout()
@@ -44,7 +45,7 @@ for path in block_files:
     for cell in block.each_cell():
         if cell.name in kit_cells:
             cell.clear()
-        elif cell.name != name:
+        elif cell.name != name and not re.fullmatch(empty_cells, cell.name):
             cell.name = f"{name}_{cell.name}"
     staged = out + f".{name}.gds"
     block.write(staged)

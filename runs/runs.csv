@@ -27,3 +27,4 @@ top_groute_first,tarpon_tlb,groute,-524.1,-96954,-55.1,32 edges,-,-,not convergi
 top_groute_scan_groups,tarpon_tlb,groute,-488.4,-135626,-224.2,20 edges,-,-,chains by clock gate halved CTS hold buffers (15500); repair added 20451 and 33800 buffers; stopped at GRT-0232
 bank_signoff_whole,tlb_bank,signoff,3.6,0,1.4,0,0,10175,whole sign-off: 24 checks pass; coverage mutants and gatesim fail on the unit's testbench; IR 0.46%; utilisation 62.6%; SRAM clock buffers BUFx6f
 top_route_capped,tarpon_tlb,route,-602.8,-291244,-125.7,2 edges,13107,-,hold repair at global route held to 5% and overflow allowed; the router ended the call with 13107 markers; extraction refused 3088 faults
+top_route_rtl_update,tarpon_tlb,final,-262.9,-141923,-35.7,4 edges,23696,154784,top RTL changed by the timing work; GR after repair -255.6 and hold -171.9; final read on a layout with router markers; port-register skew 85.4 ps SS and 65.2 FF

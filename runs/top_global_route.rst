@@ -141,3 +141,50 @@ Not tried yet: a wider spine mouth or a placement blockage that keeps logic out
 of it, a shallower bank tree (a lower insertion delay lowers the top's
 latency), spine registers on the lookup and response buses (the plan's two
 spare cycles), and the top RTL that the timing work is changing.
+
+With the top RTL of the timing work
+-----------------------------------
+
+The top RTL changed under the timing work between the CI run and the last
+rebuild, and the same flow then gave (hold repair at global route held to 5%,
+overflow allowed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Other
+   * - clock tree, after repair
+     - -179.7 ps
+     - -42.8 ns
+     - +0.7 ps
+     -
+   * - global route, before repair
+     - -531.6 ps
+     - -153.6 ns
+     - -59.7 ps
+     - tightest gcells 145% at (130.0, 57.0) um
+   * - global route, after repair
+     - -255.6 ps
+     - -109.8 ns
+     - -171.9 ps
+     - 4 gcell edges short
+   * - detailed route
+     -
+     -
+     -
+     - 23,696 markers left after five rounds (7,818 shorts, 3,585 end-of-line)
+   * - final report, extracted with the faults
+     - -262.9 ps
+     - -141.9 ns
+     - -35.7 ps
+     - port registers 85.4 ps (SS) and 65.2 ps (FF) from the mean
+
+The repair round on the routed top was not made, because the miss is far
+beyond what one round can close (``flow/eco.tcl`` takes on 20 ps). The top's
+GDS was streamed from this layout with the bank's GDS merged, and both scan
+shift simulations passed on the routed netlists (33 chains of up to 3,013
+flops, 2,112 bits checked). The top was not run through sign-off.
