@@ -31,7 +31,7 @@ the run or check that covers it has passed.
        page's run and the invalid mask, and the pending walk walks again until
        every page is answered. A translation fault is the last response.
      - ``+test=runs``, ``make model`` (messages)
-     - not yet run
+     - passed (bench, make model)
    * - R2
      - A store hits a read-only cluster (W = 0, bitmap 0xFF) and gets a plain
        translation, because no response field carries W.
@@ -40,7 +40,7 @@ the run or check that covers it has passed.
        with bitmap zero a translation fault. The port widths stay.
      - ``+test=runs`` with read-only pages, fault bit checked on every
        response of every run
-     - not yet run
+     - passed (bench)
    * - R3
      - Four merge entries a bank do not cover a 6-cycle credit loop, so a
        bank sends at most 0.67 responses a cycle, and the port falls below
@@ -50,7 +50,7 @@ the run or check that covers it has passed.
        credit loops of 8 cycles.
      - throughput cycle model, ``+test=workload`` (FIGURE
        hit_lookups_per_cycle), ``make bench-four-banks``
-     - not yet run
+     - passed: 3.983 at 8 banks, 3.327 at 4
    * - R4
      - Leader 3's pick and mux reach the cluster at about 350 ps, and the
        hash, credit compare, counter update and a hold of about 1,100
@@ -61,7 +61,7 @@ the run or check that covers it has passed.
        from registered state. If placed timing still misses, the credit check
        takes the spare stage and the latency becomes 11.
      - placed timing of the top at SS, then sign-off slack
-     - not yet run
+     - open: top placed at -22.7 ps, routed top misses
    * - R5
      - A warp touching five clusters in five banks has its fifth cluster
        answered at 14 cycles, beyond the bound.
@@ -70,7 +70,7 @@ the run or check that covers it has passed.
        warps. The bound covers warps of at most four clusters, and each
        further pass adds four cycles.
      - ``+test=latency``, both cases at every bank
-     - not yet run
+     - passed: 10 and 14 cycles
    * - R6
      - presetn alone clears the APB request toggle, and the core runs a held
        command of zeros. rst_n alone flips the acknowledge, so the APB side
@@ -83,7 +83,7 @@ the run or check that covers it has passed.
        since reset faults.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
        ``+test=apb``, ``+test=faults``
-     - not yet run
+     - passed (bench)
    * - R7
      - 16 walks are in flight and rst_n pulses. The first walk after reset
        reuses ID 0, takes the old ID-0 burst as its answer and installs a
@@ -92,7 +92,7 @@ the run or check that covers it has passed.
      - The walk port's subordinate is reset with rst_n. The integration notes
        require it, and the testbench's memory model resets with rst_n.
      - ``+test=reset_core`` with every walk slot busy
-     - not yet run
+     - passed (bench)
    * - R8
      - A fill installs over edges F to F+3 and sets the valid bit at F+3. An
        invalidate-all at F+1 clears the valid bits at F+2 and reports done,
@@ -102,7 +102,7 @@ the run or check that covers it has passed.
        fills and replays have finished. No install is then in flight, and the
        case is impossible by construction.
      - ``make model`` (bank pipeline), ``+test=invalidate``
-     - not yet run
+     - passed (bench, make model)
    * - R9
      - The SM drops ready for one cycle. An output stage driven by the
        previous cycle's ready repeats a response, withdraws it, or leaves a
@@ -113,7 +113,7 @@ the run or check that covers it has passed.
        ``axi_arready`` enters only the next state of ``axi_arvalid`` and the
        address register.
      - ``+test=handshake``, SM input timing at SS in sign-off slack
-     - not yet run
+     - passed (bench)
    * - R10
      - At 108 um and 62%, 4,062 um2 remain for 32,000 cells. Scan, tree,
        repair and hold buffers add 8 to 24%, so the routed bank lands at 66
@@ -122,7 +122,7 @@ the run or check that covers it has passed.
      - The outline is fixed from the first synthesis with 15 to 20% for
        growth, about 114 um in the plan, and the top's outline follows it.
      - utilization script on the routed bank
-     - not yet run
+     - passed: 62.6% on the routed bank
    * - R11
      - The way blocks draw 3.3 W/mm2. The top's bump-to-bank path needs most
        of the 3% per rail, while the bank's own drop is small, against a
@@ -131,7 +131,7 @@ the run or check that covers it has passed.
      - 0.5% in the bank and 2.5% at the top, per rail. Sources are pad-sized
        regions on the M9 straps, with bumps over the way blocks.
      - sign-off ir at both levels and the project's sum of the two per rail
-     - not yet run
+     - bank passed (0.46%); top not run
    * - R12
      - The SM registers sit near the south clock pin and the AXI registers
        450 um north. Balanced at SS by buffers, the wire share does not
@@ -141,7 +141,7 @@ the run or check that covers it has passed.
      - ``clk`` runs unloaded to a root at mid-height, with branches of equal
        length to both port groups and the bank pairs.
      - sign-off clocks at SS and FF
-     - not yet run
+     - open: top tree not yet valid
    * - S1
      - The flag says a bank has four free entries. The launch in that cycle
        and the one before it, not yet counted, each send four lookups to that
@@ -152,7 +152,7 @@ the run or check that covers it has passed.
        reserve costs no throughput. An overflow is an assertion in the bank.
      - ``+test=exhaust`` (consecutive warps on one bank), credit assertions in
        every run, ``make model`` (bank pipeline, credit configuration)
-     - not yet run
+     - passed (bench, make model)
    * - S2
      - Fills have no flow control, while a replay of a long waiting list can
        hold a bank for many cycles. A fill that arrives then is lost, and a
@@ -164,7 +164,7 @@ the run or check that covers it has passed.
        buffer entry when the replay ends and marks the pending walk "walk
        needed" if no walk credit is free.
      - ``make model`` (bank pipeline, table configuration), ``+test=exhaust``
-     - not yet run
+     - passed (bench, make model)
    * - S3
      - BUSY clears while responses formed from the old page tables still sit
        in the merge FIFOs and output registers, and reach the SM after
@@ -174,7 +174,7 @@ the run or check that covers it has passed.
        been accepted by the SM. With drain-first invalidation the case is
        impossible by construction.
      - ``make model`` (messages), ``+test=invalidate``
-     - not yet run
+     - passed (bench, make model)
    * - S4
      - A fill rewrites the entry of a cluster whose way is already valid.
        Withholding the valid bit cancels nothing, and the rewritten entry
@@ -184,7 +184,7 @@ the run or check that covers it has passed.
        are cleared, and the case is impossible by construction.
      - ``make model`` (bank pipeline), ``+test=invalidate`` with each kind in
        each cycle of an install
-     - not yet run
+     - passed (bench, make model)
    * - S5
      - New requests keep joining a pending walk on its lowest pages. Walking
        the lowest unanswered page each time never reaches a higher page, and
@@ -195,7 +195,7 @@ the run or check that covers it has passed.
        last. Every page is then walked within eight walks of a request
        joining.
      - ``+test=runs``, ``make model`` (bank pipeline, walk-order configuration)
-     - not yet run
+     - passed (bench, make model)
    * - S6
      - The plan counted latency to the edge at which the output register
        loads (9) and not to the edge at which the SM accepts (10). It kept
@@ -204,7 +204,7 @@ the run or check that covers it has passed.
      - Latency counts from accepting edge to accepting edge. It is 10 cycles
        against the bound of 11, with one spare stage in total.
      - ``+test=latency`` (FIGURE hit_latency_cycles, every bank)
-     - not yet run
+     - passed: 10 cycles
 
 Drain-first invalidation
 ------------------------

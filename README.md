@@ -33,7 +33,9 @@ not yet converge.
 | Bank cells at synthesis | planned 32,000 | 37,494 | same run |
 | Top cells at synthesis | planned 35,000 | 77,191 | runs/ `top_place` |
 | Top placed WNS, SS, ideal clocks | within -37 ps | -22.7 ps | runs/ `top_place` |
-| Top routed | no overflow, no markers | 13,107 router markers, -603 ps at global route | runs/ `top_route_capped` |
+| Top routed, extracted | no markers, slack at least 0 | 23,696 router markers, setup -262.9 ps, hold -35.7 ps | runs/ `top_global_route`, commit 3cc8fa2 |
+| Mutants caught, top bench | 85% of 30, 70% of 20 in control | 80% (24 of 30); control passes | signoff `--only mutants` at f9d618d |
+| Bank routed netlist equal to RTL | proved | proved | `tools/equiv.sh` at c914234 |
 | Flat timing across both levels | closes in every mode | not run | |
 | Summed IR drop, both levels | at most 3% | not run (top grid has no sources yet) | |
 
@@ -48,12 +50,15 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 - The top does not route: the spine's mouth is full and the clock tree adds
   about 590 ps of latency, so hold repair adds tens of thousands of buffers
   (`runs/`).
-- The bank's coverage (81.8% of branches), mutants (33% and 25%) and gate
-  simulation from an all-ones start fail; the bench reaches the bank only
-  through the top.
+- The bank's coverage (81.8% of branches), mutants (33% and 25% in the bank's
+  own sign-off run) and gate simulation from an all-ones start fail; the bench
+  reaches the bank only through the top. RTL assertions fire before reset has
+  acted when the simulation starts from random or all-ones state.
+- The top's mutants are at 80% of 30, below 85%.
 - No whole sign-off run of the top has been made, and flat timing across both
-  levels, the scan shift simulation through every chain, the summed IR drop
-  and the hand-off views are not done.
+  levels and the summed IR drop are not done. The scan shift simulation passes
+  on both routed netlists (`make scan-shift`). RTL freeze is not declared.
+- CI stops the top at placement, because its routing does not converge.
 
 ## Use
 
