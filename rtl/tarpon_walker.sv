@@ -704,9 +704,18 @@ module tarpon_walker
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Every beat must belong to a slot with a read outstanding, and rlast must close the burst.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!beat_valid || slot_waiting[beat_id]);
       assert (!step || beat_last);
       assert (!first_beat || !beat_last);
@@ -716,5 +725,6 @@ module tarpon_walker
         assert (!credit_return[bank] || fill_credits[bank] - 2'(fl_valid[bank]) != 2'(FILL_BUFFER_DEPTH));
     end
   end
+`endif
 
 endmodule

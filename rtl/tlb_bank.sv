@@ -494,13 +494,23 @@ module tlb_bank
   assign scan_out = '0;
 
   // CHECKS
-  merge_during_fill: assert property (@(posedge clk) disable iff (!rst_n) !(fill_active && merge_busy))
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  merge_during_fill: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(fill_active && merge_busy))
     else $error("miss merged while a fill owns the pending-walk table");
-  touch_conflict: assert property (@(posedge clk) disable iff (!rst_n) !(lookup_touch && install_touch))
+  touch_conflict: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(lookup_touch && install_touch))
     else $error("lookup and install touch the pseudo-LRU bits in one cycle");
-  reserve_conflict: assert property (@(posedge clk) disable iff (!rst_n) !(head_taken && reserve != '0))
+  reserve_conflict: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(head_taken && reserve != '0))
     else $error("lookup and replay take response credits in one cycle");
-  array_conflict: assert property (@(posedge clk) disable iff (!rst_n) 2'(lookup_access) + 2'(install_access) + 2'(sweep_access) <= 2'd1)
+  array_conflict: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 2'(lookup_access) + 2'(install_access) + 2'(sweep_access) <= 2'd1)
     else $error("two users of the way SRAMs in one cycle");
+`endif
 
 endmodule

@@ -434,13 +434,23 @@ module bank_fill_replay
   assign replay_repeat = response_second;
 
   // CHECKS
-  fill_overflow: assert property (@(posedge clk) disable iff (!rst_n) !in_valid || (count < 2'(FILL_BUFFER_DEPTH) || release_fill))
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  fill_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !in_valid || (count < 2'(FILL_BUFFER_DEPTH) || release_fill))
     else $error("fill buffer overflow");
-  fill_to_free_entry: assert property (@(posedge clk) disable iff (!rst_n) !load || entry_waiting)
+  fill_to_free_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !load || entry_waiting)
     else $error("fill for a pending walk that has none in flight");
-  following_copy: assert property (@(posedge clk) disable iff (!rst_n) replay_state != REPLAY_RUN || element == list_tail || following_select == WAIT_ENTRIES'(1) << following)
+  following_copy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) replay_state != REPLAY_RUN || element == list_tail || following_select == WAIT_ENTRIES'(1) << following)
     else $error("one-hot following element differs from the element");
-  no_walk_page: assert property (@(posedge clk) disable iff (!rst_n) !(finish && kept_any) || (candidates != '0))
+  no_walk_page: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(finish && kept_any) || (candidates != '0))
     else $error("pending walk kept without a page to walk");
+`endif
 
 endmodule

@@ -124,7 +124,17 @@ module bank_invalidate
   assign clear_ways = !compare_valid ? '0 : (kind == IV_CONTEXT) ? context_match : cluster_match;
 
   // CHECKS
-  command_while_busy: assert property (@(posedge clk) disable iff (!rst_n) !iv_valid || (state == STATE_IDLE))
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  command_while_busy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !iv_valid || (state == STATE_IDLE))
     else $error("invalidation while one is running");
+`endif
 
 endmodule

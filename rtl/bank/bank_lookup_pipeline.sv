@@ -153,7 +153,17 @@ module bank_lookup_pipeline
   assign miss_mask = compare_mask;
 
   // CHECKS
-  two_entries: assert property (@(posedge clk) disable iff (!rst_n) !compare_valid || ((way_match & (way_match - 1'b1)) == '0))
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  two_entries: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !compare_valid || ((way_match & (way_match - 1'b1)) == '0))
     else $error("two ways hold one cluster and context");
+`endif
 
 endmodule

@@ -241,17 +241,27 @@ module bank_lookup_queue
   assign empty = queue_empty && (in_valid == '0);
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   logic [POINTER_BITS+1:0]                  count_after;
 
   assign count_after = (POINTER_BITS + 2)'(count) + (POINTER_BITS + 2)'(arrivals);
 
-  head_set_copy: assert property (@(posedge clk) disable iff (!rst_n) queue_empty || queue_head_set == entry_set[read_pointer])
+  head_set_copy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) queue_empty || queue_head_set == entry_set[read_pointer])
     else $error("lookup queue head set differs from the head entry");
-  empty_flag: assert property (@(posedge clk) disable iff (!rst_n) queue_empty == (count == '0))
+  empty_flag: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) queue_empty == (count == '0))
     else $error("lookup queue empty flag differs from its count");
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) count_after <= (POINTER_BITS + 2)'(DEPTH))
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count_after <= (POINTER_BITS + 2)'(DEPTH))
     else $error("lookup queue overflow");
-  taken_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !head_taken || head_valid)
+  taken_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !head_taken || head_valid)
     else $error("lookup taken from an empty queue");
+`endif
 
 endmodule

@@ -79,9 +79,19 @@ module bank_miss_queue
   assign {head_cluster, head_ctx, head_warp, head_mask, head_pages} = entry[0];
 
   // CHECKS
-  miss_overflow: assert property (@(posedge clk) disable iff (!rst_n) !load || (count < 2'(DEPTH)))
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  miss_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !load || (count < 2'(DEPTH)))
     else $error("miss queue overflow");
-  miss_underflow: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid)
+  miss_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || head_valid)
     else $error("miss queue popped while empty");
+`endif
 
 endmodule

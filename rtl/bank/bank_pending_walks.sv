@@ -433,17 +433,27 @@ module bank_pending_walks
   assign empty = (entry_valid == '0);
 
   // CHECKS
-  walk_credit_range: assert property (@(posedge clk) disable iff (!rst_n) 3'(walk_credits) - 3'(grant) + 3'(wk_credit) <= 3'(WALK_BUFFER_DEPTH))
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  walk_credit_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 3'(walk_credits) - 3'(grant) + 3'(wk_credit) <= 3'(WALK_BUFFER_DEPTH))
     else $error("walk credit count out of range");
-  grant_on_finish: assert property (@(posedge clk) disable iff (!rst_n) (finished & granted) == '0)
+  grant_on_finish: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (finished & granted) == '0)
     else $error("walk granted to an entry whose fill finishes");
-  finish_not_waiting: assert property (@(posedge clk) disable iff (!rst_n) !finish || fill_waiting)
+  finish_not_waiting: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !finish || fill_waiting)
     else $error("fill finished on an entry without a walk in flight");
-  table_room_flags: assert property (@(posedge clk) disable iff (!rst_n) table_room == free_any)
+  table_room_flags: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) table_room == free_any)
     else $error("free entry flags differ from the table");
-  merge_stage_entry: assert property (@(posedge clk) disable iff (!rst_n) !stage_valid || $countones({stage_allocation, stage_merge}) == 1)
+  merge_stage_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !stage_valid || $countones({stage_allocation, stage_merge}) == 1)
     else $error("merge stage without exactly one entry");
-  two_matches: assert property (@(posedge clk) disable iff (!rst_n) !miss_valid || ((match & (match - 1'b1)) == '0))
+  two_matches: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !miss_valid || ((match & (match - 1'b1)) == '0))
     else $error("two pending walks for one cluster and context");
+`endif
 
 endmodule

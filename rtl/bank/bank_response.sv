@@ -105,6 +105,15 @@ module bank_response
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The sent count shadows the counter and is read by the checks alone.
   logic [4:0]                               unreturned;
 
@@ -115,13 +124,14 @@ module bank_response
       unreturned <= unreturned + 5'(rs_valid) - 5'(rs_credit);
   end
 
-  credit_range: assert property (@(posedge clk) disable iff (!rst_n) !credits_next[4] && credits_next <= 5'(MERGE_DEPTH))
+  credit_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !credits_next[4] && credits_next <= 5'(MERGE_DEPTH))
     else $error("response credit count out of range");
-  reserve_without_credit: assert property (@(posedge clk) disable iff (!rst_n) 4'(reserve) <= credits)
+  reserve_without_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 4'(reserve) <= credits)
     else $error("response credit reserved without a credit");
-  response_without_credit: assert property (@(posedge clk) disable iff (!rst_n) unreturned <= 5'(MERGE_DEPTH))
+  response_without_credit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) unreturned <= 5'(MERGE_DEPTH))
     else $error("response sent without a credit");
-  two_sources: assert property (@(posedge clk) disable iff (!rst_n) 2'(lookup_valid) + 2'(replay_valid) + 2'(replay_repeat) <= 2'd1)
+  two_sources: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 2'(lookup_valid) + 2'(replay_valid) + 2'(replay_repeat) <= 2'd1)
     else $error("two responses in one cycle");
+`endif
 
 endmodule

@@ -160,13 +160,23 @@ module bank_waiting_list
   end
 
   // CHECKS
-  free_slot_taken: assert property (@(posedge clk) disable iff (!rst_n) !append || (free_map[free_slot] && free_slot_select == WAIT_ENTRIES'(1) << free_slot))
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  free_slot_taken: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !append || (free_map[free_slot] && free_slot_select == WAIT_ENTRIES'(1) << free_slot))
     else $error("waiting list free slot is in use");
-  append_when_full: assert property (@(posedge clk) disable iff (!rst_n) !append || (free_count != '0))
+  append_when_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !append || (free_count != '0))
     else $error("waiting list append while full");
-  free_range: assert property (@(posedge clk) disable iff (!rst_n) free_count <= (WAIT_BITS + 1)'(WAIT_ENTRIES))
+  free_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) free_count <= (WAIT_BITS + 1)'(WAIT_ENTRIES))
     else $error("waiting list free count out of range");
-  append_in_replay: assert property (@(posedge clk) disable iff (!rst_n) !(append && (element_update || element_read || update)))
+  append_in_replay: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(append && (element_update || element_read || update)))
     else $error("waiting list append during a replay");
+`endif
 
 endmodule

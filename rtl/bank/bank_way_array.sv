@@ -136,11 +136,21 @@ module bank_way_array
   assign read_lru = lru[read_set];
 
   // CHECKS
-  row_select: assert property (@(posedge clk) disable iff (!rst_n) read_valid == valid[read_set])
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  row_select: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_valid == valid[read_set])
     else $error("one-hot row select differs from the set");
-  validate_without_write: assert property (@(posedge clk) disable iff (!rst_n) !validate || (access && write_ways != '0))
+  validate_without_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !validate || (access && write_ways != '0))
     else $error("valid bit set without a way write");
-  write_two_ways: assert property (@(posedge clk) disable iff (!rst_n) (write_ways & (write_ways - 1'b1)) == '0)
+  write_two_ways: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (write_ways & (write_ways - 1'b1)) == '0)
     else $error("more than one way written");
+`endif
 
 endmodule

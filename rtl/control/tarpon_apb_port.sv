@@ -105,9 +105,19 @@ module tarpon_apb_port (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
   always_ff @(posedge pclk) begin
-    if (apb_rst_n)
+    if (!apb_rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst_n && reset_seen)
       assert (!apb_penable || apb_psel);
   end
+`endif
 
 endmodule

@@ -108,12 +108,22 @@ module tarpon_invalidation
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // A bank reports done once for each command, and only after the command was sent.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!start || state == IDLE);
       assert ((iv_done & ~({NUM_BANKS{state == COLLECT}} & ~banks_done)) == '0);
     end
   end
+`endif
 
 endmodule

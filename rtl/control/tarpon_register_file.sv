@@ -193,9 +193,19 @@ module tarpon_register_file
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && apb_up)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && apb_up)
       assert (!(state == ANSWERED && !acknowledge));
   end
+`endif
 
 endmodule

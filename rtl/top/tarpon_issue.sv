@@ -75,13 +75,23 @@ module tarpon_issue
   assign launch_ok = room_q & ~hold_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int target = 0; target < NUM_BANKS; target++) begin
         assert (!credit_next[target][CREDIT_BITS]) else $error("lookup credits of bank %0d below zero", target);
         assert (credit_next[target] <= (CREDIT_BITS+1)'(LOOKUP_QUEUE_DEPTH)) else $error("lookup credits of bank %0d above the queue depth", target);
       end
     end
   end
+`endif
 
 endmodule

@@ -364,6 +364,15 @@ module tarpon_merge
   assign path_idle = (&queue_empty) & ~next_full & ~output_full;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The choice made a cycle early must be the choice of the heads that are there now.
   logic [SLOTS-1:0][NUM_BANKS-1:0]          check_grant;
   logic [NUM_BANKS-1:0]                     check_granted;
@@ -378,9 +387,10 @@ module tarpon_merge
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (grant == check_grant && granted == check_granted && passed == check_passed) else $error("merge choice made early differs from the choice of the heads");
     end
   end
+`endif
 
 endmodule

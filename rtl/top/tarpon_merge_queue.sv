@@ -149,8 +149,17 @@ module tarpon_merge_queue
   assign empty = ~fill[1] & ~return_valid_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop_taken || pop_held) || head_valid) else $error("pop of an empty merge FIFO");
       assert (fill[MERGE_DEPTH:1] == MERGE_DEPTH'((1 << (write_pointer_q - read_pointer)) - 1)) else $error("merge FIFO fill count wrong");
       assert (fifo_empty == ~fill[1]) else $error("merge FIFO empty flags differ");
@@ -158,5 +167,6 @@ module tarpon_merge_queue
       assert (!(return_valid_q && (write_pointer_q - read_pointer) == (INDEX_BITS+1)'(MERGE_DEPTH))) else $error("response beyond the bank's merge credits");
     end
   end
+`endif
 
 endmodule

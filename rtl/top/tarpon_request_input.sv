@@ -133,9 +133,19 @@ module tarpon_request_input
   assign head_ctx = skid_valid_q ? skid_ctx_q : request_ctx_q;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen)
       assert (!(ready_q && request_stays)) else $error("request register overwritten");
   end
+`endif
 
 endmodule

@@ -41,12 +41,22 @@ module tarpon_walk_buffer #(
   assign head_data = entry[read_pointer];
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The bank holds one credit per entry, so a push into a full buffer is a credit fault.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == 2'd2));
       assert (!(pop && count == 2'd0));
     end
   end
+`endif
 
 endmodule

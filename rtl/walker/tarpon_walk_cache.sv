@@ -67,12 +67,22 @@ module tarpon_walk_cache
   assign hit_ppn = read_data[PPN_BITS-1:0];
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The single port serves either a lookup or a fill, and a flush only comes while the walker is idle.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(lookup && fill));
       assert (!(flush && (lookup || fill)));
     end
   end
+`endif
 
 endmodule

@@ -215,8 +215,17 @@ module tarpon_walk_slot
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic                                     reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!allocate || state == FREE);
       assert (!start || state == LOOKUP);
       assert (!issue || state == READY);
@@ -225,5 +234,6 @@ module tarpon_walk_slot
       assert (!fill_sent || state == DONE);
     end
   end
+`endif
 
 endmodule
