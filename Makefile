@@ -1,6 +1,7 @@
 -include model/model.mk
 -include tb/tb.mk
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -233,7 +234,7 @@ check-%: $(FLOW)/%/5_place.odb
 
 # ROUTE PROBE
 # A global route of each placed level; it fails where the wires can't fit.
-route-probe-%: $(FLOW)/%/5_place.odb
+$(addprefix route-probe-,$(LEVELS)): route-probe-%: $(FLOW)/%/5_place.odb
 	LEVEL=$* FLOW_DIR=$(FLOW)/$* $(PNR_RUN) -log $(FLOW)/$*/logs/route_probe.log flow/route_probe.tcl > /dev/null \
 	  || { tail -8 $(FLOW)/$*/logs/route_probe.log; exit 1; }
 
@@ -280,11 +281,14 @@ $(SCAN)/%/chains.svh: $(FLOW)/%/scan_chains.txt $(BANK)/scan_chains.txt
 
 define scan_shift_rule
 scan-shift-$(1): $(SCAN)/$(1)/chains.svh $(SCAN)/cells.v $(FLOW)/$(1)/9_final.odb
-	cd $(SCAN)/$(1) && $$(SIM_RUN) $$(SIM_NETLIST_OPTIONS) $(SCAN_DEFINES_$(1)) +incdir+. --top scan_shift_tb \
+	cd $(SCAN)/$(1) && $$(SIM_RUN) $$(SIM_NETLIST_OPTIONS) $(SCAN_DEFINES_$(1)) +incdir+. $$(SIM_TOP) scan_shift_tb \
 	  $$(addprefix $$(CURDIR)/,scripts/scan_shift_tb.sv $(SCAN_NETLISTS_$(1)) $(SRAM_MODELS) $(SCAN)/cells.v) \
 	  > sim.log 2>&1; status=$$$$?; grep -E "^chain|^scan:|SCAN|rror" sim.log | head -20; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
+
+include scripts/unknown_start.mk
+include scripts/levels.mk
 
 # CI FLOW
 # Every level at full size through routing and GDS, as far as it goes; then each level's final
