@@ -11,7 +11,7 @@ module tarpon_control
 
   // SYNCHRONIZED CORE RESETS
   output logic                              core_rst_n,     // top units
-  output logic                              bank_rst_n,     // banks, two cycles behind core_rst_n
+  output logic [NUM_BANKS-1:0]              bank_rst_n,     // one copy a bank, two cycles behind core_rst_n
   output logic                              core_ready,     // every bank out of reset, SM port may accept
 
   // APB
@@ -81,9 +81,10 @@ module tarpon_control
   );
 
   // BANK RESET PIPELINE
+  // The last stage is kept once for each bank, so that each copy can stand beside its bank.
   always_ff @(posedge clk) begin
     bank_stage <= core_rst_n;
-    bank_rst_n <= bank_stage;
+    bank_rst_n <= {NUM_BANKS{bank_stage}};
   end
 
   // The SM port opens three cycles after the banks leave reset. The synchronized reset also
@@ -92,7 +93,7 @@ module tarpon_control
     if (!core_rst_n)
       ready_stage <= '0;
     else
-      ready_stage <= {ready_stage[1:0], bank_rst_n};
+      ready_stage <= {ready_stage[1:0], &bank_rst_n};
   end
 
   assign core_ready = ready_stage[2] & core_rst_n;

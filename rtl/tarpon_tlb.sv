@@ -58,7 +58,7 @@ module tarpon_tlb
 
   // RESETS
   logic                                     core_rst_n;
-  logic                                     bank_rst_n;
+  logic [NUM_BANKS-1:0]                     bank_rst_n;
   logic                                     core_ready;
 
   // REQUEST HEAD

@@ -112,11 +112,8 @@ module tarpon_merge
   (* keep *) logic                          next_full;
   (* keep *) logic                          next_open;
   (* keep *) logic                          output_free;
-  logic                                     in_reset;
   logic                                     next_enable;
   logic                                     output_enable;
-  logic                                     next_clk;
-  logic                                     output_clk;
 
   // BANK QUEUES
   for (genvar target = 0; target < NUM_BANKS; target++) begin : g_queue
@@ -147,9 +144,11 @@ module tarpon_merge
   end
 
   // READY
-  // The raw sm_rsp_ready arrives late, so it drives only the enables of the clock gates of
-  // the output and next registers, each through one gate, and every data input comes from
-  // registers. The other inputs of those gates are kept as nets, so that synthesis does not
+  // The raw sm_rsp_ready arrives late, so it drives only the load enables of the output and
+  // next registers, each through one gate, and every data input comes from registers. The
+  // enables select the data at the flops rather than gating their clocks, because a clock
+  // gate must see the clock well ahead of its 584 registers and its enable then missed the
+  // cycle by 174 ps. The other inputs of those gates are kept as nets, so that synthesis does not
   // fold them into the late input. Other state is registered for both values of the edge's
   // ready, and a record of the edge picks one in the cycle after.
   //
@@ -293,15 +292,10 @@ module tarpon_merge
   assign next_open = output_full & ~next_full;
   assign next_enable = (sm_rsp_ready & next_full) | next_open;
 
-  tarpon_clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (next_enable),
-    .test_enable (scan_en),
-    .gated_clk   (next_clk)
-  );
-
-  always_ff @(posedge next_clk)
-    next_response_q <= choice_response;
+  always_ff @(posedge clk) begin
+    if (next_enable)
+      next_response_q <= choice_response;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -317,32 +311,24 @@ module tarpon_merge
   assign next_full = |next_valid;
 
   // OUTPUT REGISTER
-  assign in_reset = ~rst_n;
-  assign output_free = ~output_full | in_reset;
+  assign output_free = ~output_full;
   assign output_enable = sm_rsp_ready | output_free;
 
-  tarpon_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_enable),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       ready_toggle_q <= '0;
-    else
+    else if (output_enable)
       ready_toggle_q <= ~ready_toggle_q;
   end
 
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid_q <= '0;
       output_response_q <= '0;
-    end else if (next_full) begin
+    end else if (output_enable && next_full) begin
       output_valid_q <= next_valid;
       output_response_q <= next_response_q;
-    end else begin
+    end else if (output_enable) begin
       output_valid_q <= choice_valid;
       output_response_q <= choice_response;
     end
