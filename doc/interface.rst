@@ -270,8 +270,8 @@ Each context has a four-level page table. Tables are 4 KB, page aligned, with
      - W, write permission (leaf entries only)
    * - 37:12
      - physical page number of the next table or of the page
-   * - others
-     - ignored
+   * - 11:2, 63:38
+     - reserved, zero; an entry with any of them set counts as invalid
 
 The eight leaf entries of one cluster lie in one aligned 64-byte line.
 
@@ -287,7 +287,9 @@ A walk for page p of a cluster reads the leaf line and forms:
 
 If the entry of page p itself is invalid, the run is empty and p is in the
 invalid mask. The walk faults if the context has no page-table base, an upper
-entry is invalid, or the memory returns an error on any beat. A faulted walk
+entry is invalid, or the memory returns an error on any beat or ``axi_rlast``
+on a beat other than the last of the burst (the only beat of an upper-level
+read, the second of a leaf read). A faulted walk
 answers every lane still waiting on it with a translation fault.
 
 Each bank holds at most one entry for a cluster and context, which keeps one

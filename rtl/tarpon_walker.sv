@@ -407,12 +407,14 @@ module tarpon_walker
   assign axi_arburst = 2'd1;
 
   // READ DATA
-  // The beat is registered at the north edge before any use.
+  // The beat is registered at the north edge before any use. Of the reserved fields of each
+  // entry only their OR is kept.
   logic                                          beat_valid;
   logic [SLOT_BITS-1:0]                          beat_id;
   logic [255:0]                                  beat_data;
   logic [1:0]                                    beat_resp;
   logic                                          beat_last;
+  logic [3:0]                                    beat_reserved;  // an entry has a reserved bit set
   logic                                          beat_clk;
 
   always_ff @(posedge clk) begin
@@ -437,6 +439,8 @@ module tarpon_walker
     beat_data <= axi_rdata;
     beat_resp <= axi_rresp;
     beat_last <= axi_rlast;
+    for (int index = 0; index < 4; index++)
+      beat_reserved[index] <= |{axi_rdata[64*index+38 +: 26], axi_rdata[64*index+2 +: 10]};
   end
 
   // UPPER-LEVEL ENTRY
@@ -457,12 +461,14 @@ module tarpon_walker
   assign beat_second = slot_first_half[beat_id];
   assign beat_cluster = slot_cluster[beat_id];
   assign beat_ctx = slot_ctx[beat_id];
-  assign beat_error = beat_resp != 2'b00;
+  // An error response, or rlast on any beat but the last of the burst, faults the walk. An
+  // entry with a reserved bit set counts as invalid.
+  assign beat_error = (beat_resp != 2'b00) || (beat_last != (beat_level != LEVEL_LEAF || beat_second));
   assign entry = beat_data[64*slot_address[beat_id][4:3] +: 64];
 
-  assign beat_entry_valid = {beat_data[192], beat_data[128], beat_data[64], beat_data[0]};
+  assign beat_entry_valid = {beat_data[192], beat_data[128], beat_data[64], beat_data[0]} & ~beat_reserved;
   assign step = beat_valid && beat_level != LEVEL_LEAF;
-  assign step_fault = beat_error || !entry[0];
+  assign step_fault = beat_error || !beat_entry_valid[slot_address[beat_id][4:3]];
   assign step_level = beat_level - 2'd1;
   assign step_ppn = entry[37:12];
   assign step_address = table_address(step_level, step_ppn, beat_cluster);
@@ -493,7 +499,6 @@ module tarpon_walker
   // LEAF LINE
   // The first beat is kept in the slot as V, W and PPN(i) - i for pages 0 to 3. The second
   // beat is decoded the same way and registered, and the run is formed the cycle after.
-  logic                                          first_beat;
   logic                                          second_beat;
   logic [3:0]                                    beat_valid_bits;
   logic [3:0]                                    beat_write_bits;
@@ -505,12 +510,11 @@ module tarpon_walker
   logic [3:0][PPN_BITS-1:0]                      leaf_base;
   logic                                          leaf_error;
 
-  assign first_beat = beat_valid && beat_level == LEVEL_LEAF && !beat_second;
   assign second_beat = beat_valid && beat_level == LEVEL_LEAF && beat_second;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      beat_valid_bits[index] = beat_data[64*index];
+      beat_valid_bits[index] = beat_data[64*index] & ~beat_reserved[index];
       beat_write_bits[index] = beat_data[64*index+1];
       beat_base[index] = beat_data[64*index+12 +: PPN_BITS] - PPN_BITS'({beat_second, 2'(index)});
     end
@@ -713,13 +717,10 @@ module tarpon_walker
       reset_seen <= 1'b1;
   end
 
-  // Every beat must belong to a slot with a read outstanding, and rlast must close the burst.
+  // Every beat must belong to a slot with a read outstanding.
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!beat_valid || slot_waiting[beat_id]);
-      assert (!step || beat_last);
-      assert (!first_beat || !beat_last);
-      assert (!second_beat || beat_last);
       assert (!cache_flush || walker_idle);
       for (int bank = 0; bank < NUM_BANKS; bank++)
         assert (!credit_return[bank] || fill_credits[bank] - 2'(fl_valid[bank]) != 2'(FILL_BUFFER_DEPTH));
