@@ -2,6 +2,7 @@
 -include tb/tb.mk
 include tools/tools.mk
 include tools/sim.mk
+include tools/hooks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -104,7 +105,7 @@ $(FLOW)/%/sums/cts: $(FLOW)/%/5_place.odb flow/cts.tcl flow/cts/%.tcl $$(LEVEL_F
 $(FLOW)/%/6_cts.odb: $(FLOW)/%/sums/cts
 	$(call layout_stage,cts)
 
-$(FLOW)/%/sums/global_route: $(FLOW)/%/6_cts.odb flow/global_route.tcl flow/hold.tcl $$(LEVEL_FILES) FORCE
+$(FLOW)/%/sums/global_route: $(FLOW)/%/6_cts.odb flow/global_route.tcl flow/hold.tcl $$(LEVEL_FILES) $$(wildcard $(PNR_HOOKS)/$$*_global_route.tcl) FORCE
 	$(refresh_sum)
 $(FLOW)/%/7_groute.odb: $(FLOW)/%/sums/global_route
 	$(call layout_stage,global_route)

@@ -6,20 +6,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # GLOBAL ROUTE
-global_route -verbose -congestion_report_file $reports/7_groute_congestion.rpt
+global_route -verbose {*}$route_congestion -congestion_report_file $reports/7_groute_congestion.rpt
 estimate_parasitics -global_routing
 puts "global route, before repair:"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# TOOL HOOK
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/${level}_global_route.tcl]} {
+  source $::env(PNR_HOOKS)/${level}_global_route.tcl
+}
+
 # REPAIR ON GLOBAL ROUTES
+# Each level names the repairs that it makes here (groute_repairs: design, setup, hold).
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
-source flow/hold.tcl
-pad_hold $hold_margin $hold_fix_setup_reserve $hold_fix_buffer {estimate_parasitics -global_routing}
+if {"design" in $groute_repairs} {
+  repair_design
+}
+if {"setup" in $groute_repairs} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {"hold" in $groute_repairs} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+  source flow/hold.tcl
+  pad_hold $hold_margin $hold_fix_setup_reserve $hold_fix_buffer {estimate_parasitics -global_routing}
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental {*}$route_congestion -congestion_report_file $reports/7_groute_congestion_repaired.rpt

@@ -18,7 +18,7 @@ set core_margin 2.16
 set spine_width 69.12                     ;# 38.88 and 60.48 left the global route short of tracks
 set pair_channel 10.8                    ;# plain, so at most 12
 set macro_halo 2.0
-set south_band 60.48
+set south_band 82.08                     ;# 60.48 put half the coalescer in the spine
 set north_band 60.48
 
 set lef [open [lindex $block_lefs 0]]
@@ -72,6 +72,26 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.60
 
+# Left free, the placer packed the coalescer into the spine beside the first pair while the
+# south band stayed three quarters empty, so every net between them crossed the spine's mouth.
+# A density cap over that stretch of the spine, for global placement alone, keeps the
+# coalescer in the band. A cap beside the second pair as well pushed the merge two pairs up,
+# away from its response registers.
+set spine_density {0 20}                  ;# pair and highest cell density in percent
+set placement_caps {}
+foreach {pair density} $spine_density {
+  set bottom [expr {$core_margin + $south_band + $pair * ($bank_height + $pair_channel)}]
+  set spine_box [list [expr {$core_margin + $bank_width}] $bottom [expr {$core_margin + $bank_width + $spine_width}] [expr {$bottom + $bank_height + $pair_channel}]]
+  lappend placement_caps $spine_box $density
+}
+
+# The SM port registers stand in strips above their own pins, because a port path has only the
+# 260 ps that the 480 ps budget leaves, and at its own pace the placer put them up to 250 um away.
+set port_register_strips {
+  request  sm_req_* {u_request_input.request_* u_request_input.ready_port_q*} 0.4
+  response sm_rsp_* {u_merge.output_* u_merge.next_response_q*} 0.4
+}
+
 # SCAN CHAINS
 # Chains 0 to 31 on clk, chain k through chain k % 4 of bank k / 4; chain 32 on pclk.
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} pclk {32}}
@@ -83,10 +103,12 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_step 110
 
 # ROUTING
-# The top does not close at global route: hold repair there is held to 5% more cells, and a
-# route with overflow is taken on to detailed routing, so that its markers and slack can be
-# read (see the run records).
-set hold_buffer_percent 5
+# On the global routes the top repairs setup alone. repair_design there buffered 17,000 nets
+# into or over the banks for sharper edges, and hold repair padded the 1,152 SM inputs once
+# more, and together they took the south band from 5,092 gcell edges over their adjusted
+# capacity to 11,008. Hold is repaired after the tree and on the extracted routes. A route with
+# overflow is taken on to detailed routing, so that its markers and slack can be read.
+set groute_repairs {setup}
 set route_congestion -allow_congestion
 
 # UPPER LAYERS

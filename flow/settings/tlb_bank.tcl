@@ -68,5 +68,6 @@ set clock_root_net clk
 
 # ROUTING
 set upper_layer_rc {}
+set groute_repairs {design setup hold}
 set hold_buffer_percent 20
 set route_congestion {}
