@@ -28,3 +28,15 @@ top_groute_scan_groups,tarpon_tlb,groute,-488.4,-135626,-224.2,20 edges,-,-,chai
 bank_signoff_whole,tlb_bank,signoff,3.6,0,1.4,0,0,10175,whole sign-off: 24 checks pass; coverage mutants and gatesim fail on the unit's testbench; IR 0.46%; utilisation 62.6%; SRAM clock buffers BUFx6f
 top_route_capped,tarpon_tlb,route,-602.8,-291244,-125.7,2 edges,13107,-,hold repair at global route held to 5% and overflow allowed; the router ended the call with 13107 markers; extraction refused 3088 faults
 top_route_rtl_update,tarpon_tlb,final,-262.9,-141923,-35.7,4 edges,23696,154784,top RTL changed by the timing work; GR after repair -255.6 and hold -171.9; final read on a layout with router markers; port-register skew 85.4 ps SS and 65.2 FF
+top_e1_caps,tarpon_tlb,place,-53.0,-5376,9.6,-,-,-,density caps 20% and 30% over the spine at pairs 0 and 1; mouth 73/67/57%
+top_e2_band,tarpon_tlb,place,-76.3,-12293,5.1,-,-,-,e1 with an 82.08 um south band; mouth 48/43/39%
+top_e3_hard,tarpon_tlb,place,-231.7,-119941,9.0,-,-,-,no cells in the spine at pair 0
+top_e4_strips,tarpon_tlb,groute,-308.5,-277665,-35.7,6574 edges,-,-,e2 with SM port register strips; placed -8.1 ps; design and hold repair at global route added about 32000 buffers
+top_e5_density,tarpon_tlb,groute,-267.7,-58791,-48.7,2631 edges,-,-,e4 at 45% density and 25% strips; before repair
+top_e6_merge_south,tarpon_tlb,place,-440.6,-543857,-0.3,-,-,-,merge queues held in the south band
+top_e8_enable,tarpon_tlb,cts,-188.4,-149131,0.8,-,-,-,RTL with enable-loaded response registers; placed -114.4 ps
+top_e10_cap0,tarpon_tlb,groute,-452.2,-282530,-45.5,11008 edges,-,-,cap over pair 0 alone; before repair -271.1 ps and 5092 edges
+top_e12_east,tarpon_tlb,groute,-,-,-,52805 edges,-,-,response pins and merge east of the spine; placed -39.7 ps; global route failed
+top_e13_design,tarpon_tlb,route,-,-,-,-,410,-,kept floorplan with design repair at global route; router stopped at 410 markers
+top_kept_53c0bc4,tarpon_tlb,final,-231.6,-94810,-21.1,0,0,-,kept floorplan; setup repair alone at global route; 154 slew violations
+top_kept_782e5cb,tarpon_tlb,final,-120.2,-105279,-10.1,0,0,-,same flow on the walker RTL that reads every data input; 38 slew violations

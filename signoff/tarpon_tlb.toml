@@ -1,4 +1,4 @@
-include = "signoff/tarpon_tlb.limits.toml"
+include = ["signoff/tarpon_tlb.limits.toml", "signoff/tarpon_tlb.power.toml"]
 design = "design.json"
 
 [files]
@@ -82,6 +82,11 @@ reason = "held until the other side has seen the synchronized request or acknowl
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arsize"]
+reason = "every walk read is an INCR burst of 32-byte beats, so the interface ties both fields"

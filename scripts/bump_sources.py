@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+import sys
+
+# GRID
+# M9 straps run north to south, VDD at x = 9.08 + 20.16 k and VSS at x = 6.48 + 20.16 k.
+# A rail's bumps stand on every third of its straps and every 60.48 um up the die, the other
+# rail's half a step away in both directions, and each pad touches its strap over 16 um.
+STRAP_PITCH = 20.16
+FIRST_STRAP = {"VDD": 9.08, "VSS": 6.48}
+BUMP_STEP = 3 * STRAP_PITCH
+PAD = 16.0
+POINTS = 5
+DIE = (332.64, 697.68)
+MARGIN = 20.0
+
+lines = ["[power]"]
+for rail, phase in (("VDD", 0.0), ("VSS", 0.5)):
+    points = []
+    x = FIRST_STRAP[rail] + (1 if phase else 0) * round(BUMP_STEP / 2 / STRAP_PITCH) * STRAP_PITCH
+    while x < DIE[0]:
+        y = MARGIN + phase * BUMP_STEP
+        while y < DIE[1] - MARGIN:
+            for index in range(POINTS):
+                offset = -PAD / 2 + index * PAD / (POINTS - 1)
+                points.append(f'["M9", {x:.2f}, {y + offset:.2f}]')
+            y += BUMP_STEP
+        x += BUMP_STEP
+    lines.append(f"sources.{rail} = [")
+    lines.extend(f"  {point}," for point in points)
+    lines.append("]")
+sys.stdout.write("\n".join(lines) + "\n")
