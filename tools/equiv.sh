@@ -37,6 +37,9 @@ header_end = text.index(");")
 header = re.sub(r"\s*scan_out,", "", text[:header_end])
 header = re.sub(r",\s*scan_out\s*$", "", header)
 body = re.sub(r"output (\[\d+:0\] )?scan_out;", lambda m: "wire " + (m.group(1) or "") + "scan_out;", text[header_end:], count=1)
+# The chains pass through the banks, whose scan inputs the RTL ties low; in function mode a
+# bank does not read them, as its own check proves, so the copy ties them low as well.
+body = re.sub(r"\.scan_in\(\{[^}]*\}\)", ".scan_in(4'b0000)", body)
 open(sys.argv[2], "w").write(header + body)
 PY
 cp -r "build/flow/$level/stages" "$work/in/stages"
@@ -44,7 +47,13 @@ cp -r "build/flow/$level/stages" "$work/in/stages"
 # JOB
 lib_list=$(printf "'%s', " "${libs[@]}")
 clocks="['clk']"
-[ "$level" = tarpon_tlb ] && clocks="['clk', 'pclk']"
+reset=""
+# The top's registers pair only from a known state: both resets are held for eight ticks, which
+# covers the synchronizers and the bank reset pipeline.
+if [ "$level" = tarpon_tlb ]; then
+  clocks="['clk', 'pclk']"
+  reset=$'reset: {rst_n: 0, presetn: 0}\nreset_cycles: 8'
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -59,6 +68,7 @@ clock: $clocks
 constants: {scan_en: 0}
 control_rule: off
 hints: ['in/stages']
+${reset}
 report_json: report.json
 budget_wall_s: 1500
 JOB
