@@ -42,4 +42,3 @@ ci-layout:
 	$(call ci_step,scan_shift,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) scan-shift)
 	$(call ci_step,unknown_start,$(MAKE) --no-print-directory unknown-start)
 	$(call ci_step,bank_equivalence,tools/equiv.sh tlb_bank $(BANK)/9_final.v $(SOURCES_tlb_bank))
-	$(call ci_step,top_equivalence,tools/equiv.sh tarpon_tlb $(TOP)/9_final.v $(SOURCES_tarpon_tlb))

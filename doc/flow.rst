@@ -86,11 +86,11 @@ The top follows from the bank outline:
      - Size (um)
    * - Width: 2 x 2.16 margin + 2 x 129.60 banks + 69.12 spine
      - 332.64
-   * - Height: 2 x 2.16 margin + 60.48 south band + 4 x 129.60 banks + 3 x 10.80 channels + 60.48 north band
-     - 676.08
+   * - Height: 2 x 2.16 margin + 82.08 south band + 4 x 129.60 banks + 3 x 10.80 channels + 60.48 north band
+     - 697.68
 
-The top is 23% wider and 12% taller than the plan's 270 by 605 um, because the
-bank and the spine are larger than planned.
+The top is 23% wider and 15% taller than the plan's 270 by 605 um, because the
+bank, the spine and the south band are larger than planned.
 
 - Banks 2p and 2p+1 form pair p, counted from the south. The west bank is R0
   and the east bank MY, so both present the same pin order to the spine.
@@ -98,23 +98,26 @@ bank and the spine are larger than planned.
   plain: placement blockages with no rows, also across the spine at that
   height.
 - The spine is 69.12 um wide. It holds the broadcast repeaters, the per-bank
-  response and walk buses, the credit flops and the reset pipeline, and in
-  practice also the merge FIFOs, which placement puts beside their banks. At
+  response and walk buses, the credit flops, the bank reset copies and, in
+  practice, the merge FIFOs, which placement puts beside the first pairs. At
   38.88 um, close to the plan's 40 um, a global route of the placed top found
-  4,727 nets crossing the spine's mouth for 4,538 tracks; at 69.12 um it
-  routes without overflow.
-- The south band holds the request input, the coalescer, the issue logic and
-  the response merge. The SM pins are on the south edge on M5, 0.096 um apart,
-  from the west corner to the east side of the spine: scan inputs, request,
-  clock, reset and scan enable, response, scan outputs. The response group so
-  lies under the spine, next to the merge logic that feeds its output flops.
+  4,727 nets crossing the spine's mouth for 4,538 tracks. Global placement
+  caps the density in the spine beside pair 0 at 20%, so that the coalescer
+  stays in the south band (``runs/top_floorplan.rst``).
+- The south band, 82.08 um tall, holds the request input, the coalescer, the
+  issue logic and the merge's choice and output registers. At 60.48 um half of
+  the coalescer spilled into the spine. The SM pins are on the south edge on
+  M5, 0.096 um apart, from the west corner to the east side of the spine: scan
+  inputs, request, clock, reset and scan enable, response, scan outputs. The
+  SM request registers stand in a strip above their pins (7.4 to 122.3 um,
+  9.72 um deep), and the response and next registers in one above theirs
+  (126.7 to 155.1 um, about 19 um deep), each sized for 40% density.
 - The north band holds the walker, its two SRAMs and the control block. The
   SRAMs stand against the north edge on either side of the spine, pins towards
   the middle. The AXI and APB pins are on the north edge.
 
-At synthesis the top has 77,181 cells (plan 35,000), of which 23,766 are
-flops, with 12,802 um2 of standard cells. The bands and the spine offer
-71,270 um2 of rows, of which the placed cells take 16,371 um2 (23%).
+At synthesis the top has 77,600 cells (plan 35,000), of which 23,779 are
+flops.
 
 Power grid
 ----------
@@ -139,15 +142,20 @@ Power grid
      - straps 0.544 um, pair pitch 8.64 um, over the banks onto their M6 pins
    * - M8, M9
      -
-     - straps 1.6 um, pair pitch 20.16 um, so that bumps at 40 um per rail land on every other pair
+     - straps 1.6 um, pair pitch 20.16 um, so that a bump pad lands on one strap of its rail
 
 The SRAMs' supply pins run on M4 across the macro and are joined to the M5
 straps that pass over it. In the bank the straps take 7% of the M5 tracks and
 16% of M6. The bank's cells are never more than 2.16 um of rail from an M5
 strap, which keeps its share of the static drop small against the 0.5% it is
 given. Vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and
-between M8 and M9 of 0.114 um, to meet the via spacing rules. Static IR drop has
-not been analysed yet; the supply sources come with the bump plan.
+between M8 and M9 of 0.114 um, to meet the via spacing rules.
+
+The top is fed at its bumps: 16 um pads on the M9 straps, one rail's pads on
+every third strap of that rail and every 60.48 um up the die, the other
+rail's half a step away in both directions. Each pad touches its strap at five
+points over 16 um. ``scripts/bump_sources.py`` writes them for sign-off's IR
+drop.
 
 Port budgets
 ------------

@@ -479,9 +479,10 @@ either depth, as *Tarpon-TLB interface* states.
 Floorplan
 ---------
 
-The top is about 270 um wide and 605 um tall. From south to north:
+The top was planned at about 270 um wide and 605 um tall; as built it is
+332.64 by 697.68 um (*Floorplan, power grid and budgets*). From south to north:
 
-- South band, 60 um: SM, ``clk``, ``rst_n`` and scan pins along the south
+- South band, 60 um in the plan and 82 um as built: SM, ``clk``, ``rst_n`` and scan pins along the south
   edge, request and output registers next to the SM pins, coalescer, issue
   and response merge. The spine root is where the spine leaves this band.
   Leader 3's register, which launches the lookups, sits there.
