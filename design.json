@@ -58,7 +58,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=apb"
+      "+test=apb",
+      "+test=replacement"
     ],
     "seconds": 40
   },

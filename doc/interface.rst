@@ -147,7 +147,7 @@ Four response slots leave the unit together. Slot s uses bits
    * - ``sm_rsp_ppn``
      - 4 x 26
      - out
-     - Base physical page PA[37:12] of the run
+     - Base physical page PA[37:12] of the run; undefined in a translation fault
    * - ``sm_rsp_bitmap``
      - 4 x 8
      - out
@@ -309,7 +309,9 @@ most eight walks, however many lookups join in the meantime.
 
 A fill installs its run unless the walk faulted or the run is empty. It
 replaces the cluster's entry if there is one, or else the pseudo-LRU way of the
-set.
+set, even when another way of the set is invalid. Each set keeps a three-bit
+tree pseudo-LRU, which every hit and every install updates to point away from
+the way used.
 
 Walk port
 ---------

@@ -156,6 +156,7 @@ module tarpon_tb;
   int stream_clusters_min = 4;
   int stream_clusters_max = 4;
   bit stream_random_mask;
+  bit stream_scatter;                            // lanes of a cluster spread over the warp
   int stream_contexts [$];
   bit [32:0] pool [$];
   int warp_pointer;
@@ -229,7 +230,25 @@ module tarpon_tb;
       request.mask &= 32'(random64()) | 32'(random64());
     for (int filler = lane; filler < LANES; filler++)
       request.vpn[filler*VPN_BITS +: VPN_BITS] = 36'(random64());
+    if (stream_scatter)
+      scatter_lanes(request);
     return request;
+  endfunction
+
+  // Shuffle the lanes, so that any lane can lead a lookup in any slot.
+  function automatic void scatter_lanes(ref sm_request_t request);
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      int other;
+      bit [VPN_BITS-1:0] vpn;
+      bit active;
+      other = int'(random_below(lane + 1));
+      vpn = request.vpn[lane*VPN_BITS +: VPN_BITS];
+      active = request.mask[lane];
+      request.vpn[lane*VPN_BITS +: VPN_BITS] = request.vpn[other*VPN_BITS +: VPN_BITS];
+      request.mask[lane] = request.mask[other];
+      request.vpn[other*VPN_BITS +: VPN_BITS] = vpn;
+      request.mask[other] = active;
+    end
   endfunction
 
   always @(posedge clk) begin : driver
@@ -690,6 +709,7 @@ module tarpon_tb;
     stream_clusters_min = SLOTS;
     stream_clusters_max = SLOTS;
     stream_random_mask = 1'b0;
+    stream_scatter = 1'b0;
     warp_pointer = 0;
     rsp_ready_mode = 0;
     rsp_ready_percent = 50;
@@ -715,6 +735,7 @@ module tarpon_tb;
       "reset_apb": bench::run_reset_apb();
       "reset_both": bench::run_reset_both();
       "apb": bench::run_apb();
+      "replacement": bench::run_replacement();
       default: fail($sformatf("unknown test %s", name));
     endcase
     stream_enable = 1'b0;

@@ -155,12 +155,14 @@ static task run_runs();
   stream_clusters_min = 1;
   stream_clusters_max = 8;
   stream_random_mask = 1'b1;
+  stream_scatter = 1'b1;
   stream_gap_percent = 40;
   latency_min = 8;
   latency_max = 60;
   stream_enable = 1'b1;
   cycles(2500);
   stream_enable = 1'b0;
+  stream_scatter = 1'b0;
   wait_drained("mixed traffic");
 
   // rotating walk order: page 7 is answered while lookups on pages 0 to 6 keep joining
@@ -259,8 +261,206 @@ static task run_runs();
       fail($sformatf("the page-7 lookup was answered after %0d leaf reads of its cluster, more than %0d",
                      answered_reads, PAGES));
   end
+
+  replay_lists(0);
+  replay_lists(NUM_BANKS / 2);
+  for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    full_list(bank, 0);
+    full_list(bank, 1);
+  end
+  walker_caches();
   latency_min = 4;
   latency_max = 24;
+endtask
+
+// REPLAY OF A WAITING LIST
+// Leaf line of the replay test: pages 0 and 1 in one run, 4 and 5 read-only in another,
+// page 7 alone, and pages 2, 3 and 6 invalid.
+static function bit [7:0][63:0] split_line();
+  bit [7:0][63:0] line;
+  bit [25:0] low_base;
+  bit [25:0] high_base;
+  bit [25:0] last_base;
+  low_base = 26'(random64());
+  high_base = low_base + 26'h1000;
+  last_base = low_base + 26'h2000;
+  for (int page = 0; page < PAGES; page++)
+    line[page] = '0;
+  line[0] = make_pte(low_base, 1'b1, 1'b1);
+  line[1] = make_pte(low_base + 26'd1, 1'b1, 1'b1);
+  line[4] = make_pte(high_base + 26'd4, 1'b0, 1'b1);
+  line[5] = make_pte(high_base + 26'd5, 1'b0, 1'b1);
+  line[7] = make_pte(last_base + 26'd7, 1'b1, 1'b1);
+  return line;
+endfunction
+
+static function sm_request_t pages_request(bit [32:0] cluster, bit [7:0] pages);
+  sm_request_t request;
+  int lane;
+  request = new_request(-1, 1);
+  lane = 0;
+  add_lanes(request, lane, cluster, pages, 2 * $countones(pages), 1'b0);
+  return request;
+endfunction
+
+// Six lookups wait on one walk in each of four banks. The first fill answers some, faults
+// some and keeps three, with freed elements between them. New misses then take the freed
+// elements while the second walk is held, so the kept list must be linked past them. The
+// walks follow the rule of the specification: pages 0, 4 and 7 in turn.
+static task replay_lists(int first_bank);
+  localparam int BANKS = NUM_BANKS / 2;
+  bit [7:0] waiting_pages [6] = '{8'h11, 8'h02, 8'h24, 8'h48, 8'h05, 8'h80};
+  bit [32:0] listed [BANKS];
+  bit [32:0] joined [BANKS];
+  bit [37:0] listed_line [BANKS];
+  bit [37:0] joined_line [BANKS];
+  int reads [BANKS];
+  latency_min = 12;
+  latency_max = 16;
+  for (int i = 0; i < BANKS; i++) begin
+    listed[i] = unused_cluster(first_bank + i);
+    joined[i] = unused_cluster(first_bank + i);
+    set_line(1, listed[i], split_line());
+    set_line(1, joined[i], contiguous_line(26'(random64()), 1'b1));
+    listed_line[i] = hold_leaf(1, listed[i]);
+    joined_line[i] = hold_leaf(1, joined[i]);
+    reads[i] = leaf_reads(listed_line[i]);
+  end
+  foreach (waiting_pages[k])
+    for (int i = 0; i < BANKS; i++)
+      send(pages_request(listed[i], waiting_pages[k]));
+  while (request_queue.size() > 0 || offering)
+    cycles(1);
+  cycles(30);
+
+  // first fill, then the second walk is held as soon as it is read
+  for (int i = 0; i < BANKS; i++)
+    hold_lines.delete(listed_line[i]);
+  for (int waited = 0; waited < 400; waited++) begin
+    bit all_read;
+    all_read = 1'b1;
+    for (int i = 0; i < BANKS; i++) begin
+      if (leaf_reads(listed_line[i]) >= reads[i] + 2)
+        hold_lines[listed_line[i]] = 1'b1;
+      else
+        all_read = 1'b0;
+    end
+    if (all_read)
+      break;
+    cycles(1);
+  end
+  for (int k = 0; k < 3; k++)
+    for (int i = 0; i < BANKS; i++)
+      send(pages_request(joined[i], 8'h0F << k));
+  while (request_queue.size() > 0 || offering)
+    cycles(1);
+  cycles(30);
+  for (int i = 0; i < BANKS; i++) begin
+    hold_lines.delete(listed_line[i]);
+    hold_lines.delete(joined_line[i]);
+  end
+  wait_drained("replay of a list with freed elements");
+  for (int i = 0; i < BANKS; i++)
+    if (leaf_reads(listed_line[i]) - reads[i] != 3)
+      fail($sformatf("bank %0d: the split cluster %09x took %0d walks, expected 3 (pages 0, 4 and 7)",
+                     first_bank + i, listed[i], leaf_reads(listed_line[i]) - reads[i]));
+endtask
+
+// Four split clusters of one bank take all 128 waiting elements, a warp's four lookups in a
+// row, and every other warp is answered by the first fill. While the second walks are held,
+// new misses take the freed elements, so every kept element must be linked to the next kept
+// one. The parity picks which elements are kept.
+static task full_list(int bank, int parity);
+  localparam int WARPS = WAIT_ENTRIES / SLOTS;
+  bit [32:0] listed [$];
+  bit [32:0] joined [$];
+  bit [37:0] listed_lines [$];
+  bit [37:0] joined_lines [$];
+  int reads [SLOTS];
+  latency_min = 12;
+  latency_max = 16;
+  for (int i = 0; i < SLOTS; i++) begin
+    listed.push_back(unused_cluster(bank));
+    joined.push_back(unused_cluster(bank));
+    set_line(1, listed[i], split_line());
+    set_line(1, joined[i], contiguous_line(26'(random64()), 1'b1));
+    listed_lines.push_back(hold_leaf(1, listed[i]));
+    joined_lines.push_back(hold_leaf(1, joined[i]));
+    reads[i] = leaf_reads(listed_lines[i]);
+  end
+  for (int warp = 0; warp < WARPS; warp++)
+    send(cluster_request(1, listed, warp % 2 == parity ? 8'h11 : 8'h02));
+  while (request_queue.size() > 0 || offering)
+    cycles(1);
+  cycles(60);
+
+  // first fills, then the second walks are held as soon as they are read
+  foreach (listed_lines[i])
+    hold_lines.delete(listed_lines[i]);
+  for (int waited = 0; waited < 1000; waited++) begin
+    bit all_read;
+    all_read = 1'b1;
+    foreach (listed_lines[i]) begin
+      if (leaf_reads(listed_lines[i]) >= reads[i] + 2)
+        hold_lines[listed_lines[i]] = 1'b1;
+      else
+        all_read = 1'b0;
+    end
+    if (all_read)
+      break;
+    cycles(1);
+  end
+  for (int warp = 0; warp < WARPS / 2; warp++)
+    send(cluster_request(1, joined));
+  while (request_queue.size() > 0 || offering)
+    cycles(1);
+  cycles(60);
+  foreach (listed_lines[i]) begin
+    hold_lines.delete(listed_lines[i]);
+    hold_lines.delete(joined_lines[i]);
+  end
+  wait_drained("replay of a full waiting list");
+  foreach (listed[i])
+    if (leaf_reads(listed_lines[i]) - reads[i] != 2)
+      fail($sformatf("split cluster %09x took %0d walks for pages 0, 1 and 4, expected 2", listed[i],
+                     leaf_reads(listed_lines[i]) - reads[i]));
+endtask
+
+// WALKER CACHES
+// With nothing else in flight, the AXI reads of one walk show which cache levels it hit.
+static task walk_reads(int ctx, bit [32:0] cluster, int expected, string what);
+  longint reads_before;
+  reads_before = read_count;
+  send(cluster_request(ctx, '{cluster}));
+  wait_drained(what);
+  if (read_count - reads_before != expected)
+    fail($sformatf("%s: cluster %09x of ctx %0d took %0d AXI reads, expected %0d", what, cluster, ctx,
+                   read_count - reads_before, expected));
+endtask
+
+static task walker_caches();
+  bit [32:0] anchor;
+  bit [32:0] same_leaf_table;
+  bit [32:0] same_level_two;
+  bit [32:0] other_level_three;
+  anchor = unused_cluster(2);
+  same_leaf_table = anchor ^ 33'h21;
+  same_level_two = anchor ^ 33'h80;
+  other_level_three = anchor ^ 33'h0010_0000;
+  set_line(1, anchor, contiguous_line(26'(random64()), 1'b1));
+  set_line(1, same_leaf_table, contiguous_line(26'(random64()), 1'b1));
+  set_line(1, same_level_two, contiguous_line(26'(random64()), 1'b1));
+  set_line(1, other_level_three, contiguous_line(26'(random64()), 1'b1));
+  set_line(2, anchor, contiguous_line(26'(random64()), 1'b0));
+  invalidate(IV_ALL, 0, '0);
+
+  walk_reads(1, anchor, 4, "walk after the caches were flushed");
+  walk_reads(1, same_leaf_table, 1, "walk that hits the level-2 cache");
+  walk_reads(1, same_level_two, 2, "walk that hits the level-3 cache");
+  walk_reads(1, other_level_three, 4, "walk that misses both caches");
+  walk_reads(2, anchor, 4, "walk of another context");
+  invalidate(IV_ALL, 0, '0);
+  walk_reads(1, same_leaf_table, 4, "walk after an invalidation flushed the caches");
 endtask
 
 // INVALIDATION
@@ -529,6 +729,26 @@ static task run_exhaust();
   wait_drained("stalled bank");
   rsp_ready_mode = 0;
 
+  // the same for every other bank, each alone, so that its own credit count holds the launch
+  for (int bank = 1; bank < NUM_BANKS; bank++) begin
+    bit [32:0] group [$];
+    for (int i = 0; i < 8; i++) begin
+      bit [32:0] cluster;
+      cluster = unused_cluster(bank);
+      set_line(1, cluster, contiguous_line(26'(random64()), 1'b1));
+      group.push_back(cluster);
+    end
+    warm(1, group);
+    pool = group;
+    rsp_ready_mode = 1;
+    for (int warp = 0; warp < 16; warp++)
+      send(pool_request_of(1, SLOTS));
+    cycles(150);
+    rsp_ready_mode = 3;
+    wait_drained("stalled bank");
+    rsp_ready_mode = 0;
+  end
+
   // a full pending-walk table behind held leaf reads, then warps whose four clusters all map to that bank
   begin
     bit [32:0] held [$];
@@ -546,6 +766,42 @@ static task run_exhaust();
     cycles(200);
     hold_lines.delete();
     wait_drained("full pending-walk table and four-lookup warps");
+  end
+
+  // A fill that needs another walk while every walk slot and every bank's walk request
+  // buffer is taken by held reads. The fill must finish and free its buffer, and the
+  // second walk goes out once a slot frees.
+  begin
+    bit [32:0] split;
+    bit [37:0] split_address;
+    bit [37:0] held [$];
+    split = unused_cluster(0);
+    set_line(1, split, split_line());
+    split_address = hold_leaf(1, split);
+    send(pages_request(split, 8'h11));
+    wait_leaf_read(split_address);
+    for (int i = 0; i < WALK_SLOTS - 1 + 2 * NUM_BANKS; i++) begin
+      bit [32:0] cluster;
+      cluster = unused_cluster(i < WALK_SLOTS - 1 ? 1 + i % (NUM_BANKS - 1) : i % NUM_BANKS);
+      set_line(1, cluster, contiguous_line(26'(random64()), 1'b1));
+      held.push_back(hold_leaf(1, cluster));
+      send(cluster_request(1, '{cluster}));
+    end
+    for (int waited = 0; waited < 600 && outstanding_reads < WALK_SLOTS; waited++)
+      cycles(1);
+    cycles(100);
+    if (outstanding_reads != WALK_SLOTS)
+      fail($sformatf("%0d AXI reads outstanding before the fill that needs a second walk, expected %0d",
+                     outstanding_reads, WALK_SLOTS));
+    leaf_reads_before = leaf_reads(split_address);
+    hold_lines.delete(split_address);
+    cycles(200);
+    foreach (held[i])
+      hold_lines.delete(held[i]);
+    wait_drained("second walk behind full walk buffers");
+    if (leaf_reads(split_address) != leaf_reads_before + 1)
+      fail($sformatf("the split cluster %09x took %0d more walks after its first fill, expected 1",
+                     split, leaf_reads(split_address) - leaf_reads_before));
   end
 
   // a long replay with sm_rsp_ready toggling while other walks of the bank finish
@@ -704,6 +960,7 @@ static task run_handshake();
   stream_clusters_max = 8;
   stream_random_mask = 1'b1;
   stream_gap_percent = 10;
+  stream_scatter = 1'b1;
   rvalid_gap_percent = 30;
   stream_enable = 1'b1;
 
@@ -981,4 +1238,297 @@ static task run_apb();
   wait_busy_clear();
   wait_drained("write while BUSY");
   check_cluster(1, target);
+endtask
+
+// REPLACEMENT
+// Every set of bank 0 and every third set of the other banks get five clusters: four in
+// context 1 that fill the ways and one in context 2 that evicts the pseudo-LRU way. The
+// bench keeps a tree of three bits a set, as the specification sizes the state, and
+// predicts from it which lookup walks. A walk shows as one read of the cluster's leaf line.
+// Four fills of an empty set take four different ways from any start, so the model starts
+// from zero whatever the bank holds after reset.
+localparam int PLACES = NUM_BANKS * SETS;
+localparam int MEMBERS = 5;
+localparam int CONTEXT_MEMBER = MEMBERS - 1;
+
+static bit [32:0] place_cluster [PLACES][MEMBERS];
+static bit [37:0] place_line [PLACES][MEMBERS];
+static bit [2:0] place_tree [PLACES];             // [0] older half, [1] older of ways 0 and 1, [2] of ways 2 and 3
+static int place_holds [PLACES][WAYS];            // member in each way, -1 for none
+static int place_reads [PLACES][MEMBERS];
+static int walk_mismatches;
+static int active_places [$];                     // set by set, so that neighbours differ in bank
+
+static function int member_ctx(int member);
+  return member == CONTEXT_MEMBER ? 2 : 1;
+endfunction
+
+static function int older_way(bit [2:0] tree);
+  return tree[0] ? 2 + int'(tree[2]) : int'(tree[1]);
+endfunction
+
+static function bit [2:0] use_way(bit [2:0] tree, int way);
+  tree[0] = way < 2;
+  if (way < 2)
+    tree[1] = way == 0;
+  else
+    tree[2] = way == 2;
+  return tree;
+endfunction
+
+static function int way_of(int place, int member);
+  for (int way = 0; way < WAYS; way++)
+    if (place_holds[place][way] == member)
+      return way;
+  return -1;
+endfunction
+
+// Expected walk of one lookup, and the model's update.
+static function bit model_lookup(int place, int member);
+  int way;
+  bit walks;
+  way = way_of(place, member);
+  walks = way < 0;
+  if (walks) begin
+    way = older_way(place_tree[place]);
+    place_holds[place][way] = member;
+  end
+  place_tree[place] = use_way(place_tree[place], way);
+  return walks;
+endfunction
+
+static function void forget(int place, int member);
+  int way;
+  way = way_of(place, member);
+  if (way >= 0)
+    place_holds[place][way] = -1;
+endfunction
+
+// One lookup for each listed place and member, four to a request, then the leaf reads of each.
+// A place whose walk is marked optional may read its line once or not at all.
+static task lookup_places(int places [$], int members [$], bit walks [$], string what, bit optional [$] = '{});
+  bit [32:0] group [$];
+  int group_ctx;
+  foreach (places[i])
+    place_reads[places[i]][members[i]] = leaf_reads(place_line[places[i]][members[i]]);
+  group_ctx = 0;
+  foreach (places[i]) begin
+    if (group.size() > 0 && (group.size() == SLOTS || member_ctx(members[i]) != group_ctx)) begin
+      send(cluster_request(group_ctx, group));
+      group.delete();
+    end
+    group_ctx = member_ctx(members[i]);
+    group.push_back(place_cluster[places[i]][members[i]]);
+  end
+  if (group.size() > 0)
+    send(cluster_request(group_ctx, group));
+  wait_drained(what, 40000);
+  foreach (places[i]) begin
+    int reads;
+    reads = leaf_reads(place_line[places[i]][members[i]]) - place_reads[places[i]][members[i]];
+    if (i < optional.size() && optional[i] && reads <= 1)
+      continue;
+    if (reads != int'(walks[i])) begin
+      walk_mismatches++;
+      if (walk_mismatches <= 12)
+        fail($sformatf("%s: bank %0d set %0d cluster %09x ctx %0d read its leaf line %0d times, expected %0d",
+                       what, places[i] / SETS, places[i] % SETS, place_cluster[places[i]][members[i]],
+                       member_ctx(members[i]), reads, walks[i]));
+    end
+  end
+endtask
+
+// One lookup in every active place, the member chosen for each, predicted by the model.
+static task replacement_step(int members [PLACES], string what);
+  int picked [$];
+  bit walks [$];
+  foreach (active_places[i]) begin
+    picked.push_back(members[active_places[i]]);
+    walks.push_back(model_lookup(active_places[i], members[active_places[i]]));
+  end
+  lookup_places(active_places, picked, walks, what);
+endtask
+
+// Context 1 members of the model held in each place, by rank, so that one request spans banks.
+static task resident_lookups(int places [$], bit walks, string what, int most = WAYS);
+  int listed [$];
+  int picked [$];
+  bit expected [$];
+  for (int rank = 0; rank < most; rank++)
+    foreach (places[i]) begin
+      int found;
+      found = 0;
+      for (int member = 0; member < CONTEXT_MEMBER; member++)
+        if (way_of(places[i], member) >= 0) begin
+          if (found == rank) begin
+            listed.push_back(places[i]);
+            picked.push_back(member);
+            expected.push_back(walks);
+          end
+          found++;
+        end
+    end
+  lookup_places(listed, picked, expected, what);
+endtask
+
+static task run_replacement();
+  bit [32:0] tags [MEMBERS];
+  int members [PLACES];
+  int pairs [12][2];
+  int pair_count;
+  program_context(1);
+  program_context(2);
+  latency_min = 2;
+  latency_max = 6;
+  walk_mismatches = 0;
+
+  // a member's clusters share their tag bits, so each leaf table serves eight sets of every bank
+  for (int member = 0; member < MEMBERS; member++)
+    tags[member] = {11'(random64()), 11'(member), 11'b0};
+  active_places.delete();
+  for (int set = 0; set < SETS; set++)
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (bank == 0 || set % 3 == 0)
+        active_places.push_back(bank * SETS + set);
+  foreach (active_places[i]) begin
+    int place;
+    place = active_places[i];
+    place_tree[place] = '0;
+    for (int way = 0; way < WAYS; way++)
+      place_holds[place][way] = -1;
+    for (int member = 0; member < MEMBERS; member++) begin
+      place_cluster[place][member] = cluster_at(place / SETS, place % SETS, tags[member]);
+      set_line(member_ctx(member), place_cluster[place][member], contiguous_line(26'(random64()), random64() & 1));
+      place_line[place][member] = leaf_line_address(member_ctx(member), place_cluster[place][member]);
+    end
+  end
+
+  // four misses fill the four ways
+  for (int member = 0; member < WAYS; member++) begin
+    for (int place = 0; place < PLACES; place++)
+      members[place] = member;
+    replacement_step(members, $sformatf("fill of way %0d", member));
+  end
+
+  // two hits in an order that differs between sets, then the context 2 member evicts a way
+  pair_count = 0;
+  for (int first = 0; first < WAYS; first++)
+    for (int second = 0; second < WAYS; second++)
+      if (first != second) begin
+        pairs[pair_count] = '{first, second};
+        pair_count++;
+      end
+  for (int step = 0; step < 2; step++) begin
+    for (int place = 0; place < PLACES; place++)
+      members[place] = pairs[(place + place / SETS) % 12][step];
+    replacement_step(members, "hit that updates the pseudo-LRU bits");
+  end
+  for (int place = 0; place < PLACES; place++)
+    members[place] = CONTEXT_MEMBER;
+  replacement_step(members, "miss that evicts the pseudo-LRU way");
+
+  // a context invalidation clears the new member alone, and the three context 1 members kept hit
+  invalidate(IV_CONTEXT, 2, '0);
+  foreach (active_places[i])
+    forget(active_places[i], CONTEXT_MEMBER);
+  for (int step = 0; step < WAYS - 1; step++) begin
+    for (int place = 0; place < PLACES; place++) begin
+      int kept [$];
+      for (int member = 0; member < WAYS; member++)
+        if (way_of(place, member) >= 0)
+          kept.push_back(member);
+      members[place] = kept[step % kept.size()];
+    end
+    replacement_step(members, "hit of a context 1 cluster after a context 2 invalidation");
+  end
+
+  // The cleared entry stays in its way. An install into another way of the set must leave it
+  // invalid, or the next lookup finds the cluster twice.
+  for (int place = 0; place < PLACES; place++)
+    members[place] = CONTEXT_MEMBER;
+  replacement_step(members, "context 2 cluster after its invalidation");
+  replacement_step(members, "context 2 cluster installed again");
+
+  // the re-install took the pseudo-LRU way, and the context 1 clusters it left hit
+  for (int step = 0; step < 2; step++) begin
+    for (int place = 0; place < PLACES; place++) begin
+      int kept [$];
+      for (int member = 0; member < CONTEXT_MEMBER; member++)
+        if (way_of(place, member) >= 0)
+          kept.push_back(member);
+      members[place] = kept.size() > 0 ? kept[step % kept.size()] : 0;
+    end
+    replacement_step(members, "hit of a context 1 cluster after the re-install");
+  end
+
+  invalidate_cluster_check();
+  invalidate_all_check();
+endtask
+
+// A cluster invalidation clears the named entry and keeps the rest of its set.
+static task invalidate_cluster_check();
+  for (int round = 0; round < 5; round++) begin
+    int place;
+    int member;
+    int ctx;
+    int kept [$];
+    int named [$];
+    int kept_members [$];
+    bit kept_walks [$];
+    bit named_walks [$];
+    bit optional [$];
+    place = ((round * 5) % NUM_BANKS) * SETS + (round * 51 + 15) % SETS;
+    member = -1;
+    for (int candidate = 0; candidate < CONTEXT_MEMBER; candidate++)
+      if (member < 0 && way_of(place, candidate) >= 0)
+        member = candidate;
+    if (member < 0) begin
+      fail($sformatf("no context 1 cluster held in bank %0d set %0d (bench fault)", place / SETS, place % SETS));
+      continue;
+    end
+
+    // the last round names the right cluster in the wrong context, which clears nothing
+    ctx = round == 4 ? 2 : 1;
+    invalidate(IV_CLUSTER, ctx, place_cluster[place][member]);
+    for (int other = 0; other < MEMBERS; other++)
+      if (other != member && way_of(place, other) >= 0) begin
+        kept.push_back(place);
+        kept_members.push_back(other);
+        kept_walks.push_back(1'b0);
+        optional.push_back(1'b0);
+      end
+
+    // the same member in the same set of another bank shares tag, set and context, so it may go too
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      int alias_place;
+      alias_place = bank * SETS + place % SETS;
+      if (alias_place != place && way_of(alias_place, member) >= 0) begin
+        kept.push_back(alias_place);
+        kept_members.push_back(member);
+        kept_walks.push_back(1'b0);
+        optional.push_back(ctx == 1);
+      end
+    end
+    lookup_places(kept, kept_members, kept_walks, "entry kept by a cluster invalidation", optional);
+    named.push_back(place);
+    named_walks.push_back(ctx == 1);
+    kept_members.delete();
+    kept_members.push_back(member);
+    lookup_places(named, kept_members, named_walks,
+                  ctx == 1 ? "cluster after its invalidation" : "cluster after an invalidation in another context");
+    forget(place, member);
+    foreach (kept[i])
+      if (optional[i])
+        forget(kept[i], member);
+  end
+endtask
+
+// After an invalidation of everything, one cluster of every fourth set walks again.
+static task invalidate_all_check();
+  int sample [$];
+  invalidate(IV_ALL, 0, '0);
+  foreach (active_places[i])
+    if (active_places[i] % 4 == 0)
+      sample.push_back(active_places[i]);
+  resident_lookups(sample, 1'b1, "entry after an invalidation of everything", 1);
 endtask

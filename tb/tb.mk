@@ -8,7 +8,7 @@ TB_FILES := tb/tarpon_tb_pkg.sv tb/tarpon_axi_memory.sv tb/tarpon_tb.sv
 TB_DEPENDS := $(TB_MODELS) $(TB_FILES) tb/tarpon_tb_runs.svh
 TB_RTL ?= rtl/tarpon_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/bank/*.sv rtl/top/*.sv rtl/walker/*.sv rtl/control/*.sv)) \
           $(filter-out rtl/tarpon_pkg.sv,$(wildcard rtl/*.sv))
-TB_TESTS := workload latency runs invalidate exhaust faults handshake reset_core reset_apb reset_both apb
+TB_TESTS := workload latency runs invalidate exhaust faults handshake reset_core reset_apb reset_both apb replacement
 TB_RANDOM_STARTS := 1 2 3
 
 # Verilator, as the sign-off bench builds it
