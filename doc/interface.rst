@@ -283,13 +283,16 @@ A walk for page p of a cluster reads the leaf line and forms:
 - the base, PPN(p) - p (modulo 2^26),
 - the run, the pages i whose entry is valid, has the same W as page p and
   has PPN(i) = base + i,
-- the invalid mask, the pages whose entry has V = 0.
+- the invalid mask, the pages whose entry is invalid (V = 0 or a reserved
+  bit set).
 
 If the entry of page p itself is invalid, the run is empty and p is in the
 invalid mask. The walk faults if the context has no page-table base, an upper
-entry is invalid, or the memory returns an error on any beat or ``axi_rlast``
-on a beat other than the last of the burst (the only beat of an upper-level
-read, the second of a leaf read). A faulted walk
+entry is invalid, or the memory returns an error on any beat or an
+``axi_rlast`` that differs from the walker's own count of the burst (high on
+the only beat of an upper-level read and on the second of a leaf read, low on
+the first). The walker takes every beat of the burst that it asked for before
+it uses the ID again, whatever ``axi_rlast`` said. A faulted walk
 answers every lane still waiting on it with a translation fault.
 
 Each bank holds at most one entry for a cluster and context, which keeps one

@@ -14,6 +14,7 @@ LANES = 32
 # page-table entry fields
 PTE_VALID = 1 << 0
 PTE_WRITE = 1 << 1
+PTE_RESERVED = (((1 << 26) - 1) << 38) | (((1 << 10) - 1) << 2)
 
 
 def pte(ppn, write=True, valid=True):
@@ -100,6 +101,10 @@ class Memory:
         self.write(address, self.read(address) & ~PTE_VALID)
 
 
+def valid(entry):
+    return bool(entry & PTE_VALID) and not entry & PTE_RESERVED
+
+
 def walk(memory, bases, context, vpn):
     """Walk for one page. Returns (fault, leaf line of eight entries, addresses read)."""
     if context not in bases:
@@ -110,7 +115,7 @@ def walk(memory, bases, context, vpn):
         address = memory.entry_address(table, vpn, level)
         addresses.append(address)
         entry = memory.read(address)
-        if not entry & PTE_VALID:
+        if not valid(entry):
             return True, None, addresses
         table = pte_ppn(entry)
     first = memory.entry_address(table, vpn & ~7, 1)
@@ -122,16 +127,16 @@ def form_fill(line, page):
     """Base, run, invalid mask and W of the leaf line, for a walk of page."""
     invalid = 0
     for i, entry in enumerate(line):
-        if not entry & PTE_VALID:
+        if not valid(entry):
             invalid |= 1 << i
     own = line[page]
-    if not own & PTE_VALID:
+    if not valid(own):
         return 0, 0, invalid, False
     write = bool(own & PTE_WRITE)
     base = (pte_ppn(own) - page) & PPN_MASK
     run = 0
     for i, entry in enumerate(line):
-        if (entry & PTE_VALID and bool(entry & PTE_WRITE) == write
+        if (valid(entry) and bool(entry & PTE_WRITE) == write
                 and pte_ppn(entry) == (base + i) & PPN_MASK):
             run |= 1 << i
     return base, run, invalid, write

@@ -31,6 +31,7 @@ module tarpon_axi_memory
     int beat;
     bit [1:0][255:0] data;
     bit [1:0][1:0] resp;
+    bit [1:0] wrong_last;                        // beats whose rlast is inverted
     longint ready_cycle;
   } read_t;
 
@@ -83,6 +84,15 @@ module tarpon_axi_memory
       error_targets.delete(read.line);
       error_hits++;
     end
+    // An inverted rlast leaves the burst at arlen + 1 beats, so a faulted walk still owes the rest.
+    for (int beat = 0; beat < read.beats; beat++)
+      if (rlast_percent > 0 && random_percent(rlast_percent))
+        read.wrong_last[beat] = 1'b1;
+    if (rlast_targets.exists(read.line)) begin
+      read.wrong_last[rlast_targets[read.line] % read.beats] = 1'b1;
+      rlast_targets.delete(read.line);
+      rlast_hits++;
+    end
     read.ready_cycle = now_cycle + random_range(latency_min, latency_max);
     if (read.leaf)
       line_reads[read.line] = line_reads.exists(read.line) ? line_reads[read.line] + 1 : 1;
@@ -115,7 +125,7 @@ module tarpon_axi_memory
       if (rvalid && rready === 1'b1) begin
         int id;
         id = int'(rid);
-        if (rresp != 2'b00) begin
+        if (rresp != 2'b00 || rlast != (reads[id].beat == reads[id].beats - 1)) begin
           axi_error_t item;
           item.address = reads[id].line;
           item.cycle = now_cycle;
@@ -137,12 +147,13 @@ module tarpon_axi_memory
           int id;
           id = choices[random_below(choices.size())];
           if (trace)
-            note($sformatf("AXI R id %0d beat %0d resp %0d", id, reads[id].beat, reads[id].resp[reads[id].beat]));
+            note($sformatf("AXI R id %0d beat %0d resp %0d rlast inverted %0d", id, reads[id].beat,
+                           reads[id].resp[reads[id].beat], reads[id].wrong_last[reads[id].beat]));
           rvalid <= 1'b1;
           rid <= 4'(id);
           rdata <= reads[id].data[reads[id].beat];
           rresp <= reads[id].resp[reads[id].beat];
-          rlast <= reads[id].beat == reads[id].beats - 1;
+          rlast <= (reads[id].beat == reads[id].beats - 1) ^ reads[id].wrong_last[reads[id].beat];
         end else begin
           rvalid <= 1'b0;
         end

@@ -92,8 +92,23 @@ package tarpon_tb_pkg;
     words[address[37:3]] = value;
   endfunction
 
+  localparam bit [63:0] PTE_RESERVED = 64'hFFFF_FFC0_0000_0FFC;  // bits 63:38 and 11:2
+
   function automatic bit [63:0] make_pte(bit [25:0] ppn, bit write, bit valid);
     return {26'b0, ppn, 10'b0, write, valid};
+  endfunction
+
+  // An entry with a reserved bit set counts as invalid.
+  function automatic bit pte_valid(bit [63:0] entry);
+    return entry[0] && (entry & PTE_RESERVED) == 0;
+  endfunction
+
+  function automatic void set_reserved(bit [37:0] address, int bit_index);
+    write_word(address, read_word(address) | (64'b1 << bit_index) & PTE_RESERVED);
+  endfunction
+
+  function automatic void clear_reserved(bit [37:0] address);
+    write_word(address, read_word(address) & ~PTE_RESERVED);
   endfunction
 
   function automatic bit [25:0] new_table();
@@ -259,7 +274,7 @@ package tarpon_tb_pkg;
     for (int level = 4; level >= 2; level--) begin
       result.path[4 - level] = entry_address(table_ppn, vpn, level);
       entry = read_word(result.path[4 - level]);
-      if (!entry[0]) begin
+      if (!pte_valid(entry)) begin
         result.status = UPPER_INVALID;
         return result;
       end
@@ -267,7 +282,7 @@ package tarpon_tb_pkg;
     end
     result.path[3] = entry_address(table_ppn, {vpn[35:3], 3'b000}, 1);
     entry = read_word(entry_address(table_ppn, vpn, 1));
-    if (!entry[0]) begin
+    if (!pte_valid(entry)) begin
       result.status = LEAF_INVALID;
       return result;
     end
@@ -283,13 +298,13 @@ package tarpon_tb_pkg;
     run = '0;
     invalid = '0;
     for (int i = 0; i < PAGES; i++)
-      invalid[i] = !line[i][0];
+      invalid[i] = !pte_valid(line[i]);
     write = line[page][1];
     base = line[page][37:12] - 26'(page);
-    if (!line[page][0])
+    if (invalid[page])
       return;
     for (int i = 0; i < PAGES; i++)
-      run[i] = line[i][0] && line[i][1] == write && line[i][37:12] == base + 26'(i);
+      run[i] = !invalid[i] && line[i][1] == write && line[i][37:12] == base + 26'(i);
   endfunction
 
   // OLD TRANSLATIONS STILL ALLOWED
@@ -427,6 +442,10 @@ package tarpon_tb_pkg;
     return 1'b0;
   endfunction
 
+  // A lookup taken just after an error beat can still join the walk that the error faults,
+  // because the fault reaches the bank only with the fill. The window bounds that delay.
+  localparam int JOIN_WINDOW = 64;
+
   // A page may get a translation fault.
   function automatic bit may_fault(int ctx, bit [35:0] vpn, longint take_cycle);
     translation_t expected;
@@ -439,7 +458,7 @@ package tarpon_tb_pkg;
       if (grace[i].ctx == ctx && grace[i].vpn == vpn && take_cycle < grace[i].cutoff && grace[i].old.status != MAPPED)
         return 1'b1;
     foreach (axi_errors[i]) begin
-      if (axi_errors[i].cycle < take_cycle)
+      if (axi_errors[i].cycle + JOIN_WINDOW < take_cycle)
         continue;
       for (int level = 0; level < 3; level++)
         if (axi_errors[i].address[37:5] == expected.path[level][37:5])
@@ -567,6 +586,9 @@ package tarpon_tb_pkg;
   bit hold_lines [bit [37:0]];                   // leaf lines or 32-byte entry beats whose data waits
   int error_targets [bit [37:0]];                // line or beat address -> beat that errs, one-shot
   int error_hits;
+  int rlast_targets [bit [37:0]];                // line or beat address -> beat whose rlast is inverted, one-shot
+  int rlast_hits;
+  int rlast_percent;                             // random beats with rlast inverted
   longint read_count;
   int outstanding_reads;
   int line_reads [bit [37:0]];                   // reads by 64-byte line
@@ -610,6 +632,9 @@ package tarpon_tb_pkg;
     hold_lines.delete();
     error_targets.delete();
     error_hits = 0;
+    rlast_targets.delete();
+    rlast_hits = 0;
+    rlast_percent = 0;
     read_count = 0;
     outstanding_reads = 0;
     line_reads.delete();

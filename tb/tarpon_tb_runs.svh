@@ -876,6 +876,40 @@ static task expect_faults(int ctx, bit [32:0] cluster, bit must_fault, string wh
     fail($sformatf("%s: cluster %09x of ctx %0d faulted", what, cluster, ctx));
 endtask
 
+// Lookup of some pages of one cluster, counting its translation faults and leaf reads.
+static task expect_pages(int ctx, bit [32:0] cluster, bit [7:0] pages, int faults, int reads, string what);
+  longint faults_before;
+  int reads_before;
+  bit [37:0] line;
+  line = leaf_line_address(ctx, cluster);
+  faults_before = fault_responses;
+  reads_before = leaf_reads(line);
+  send(cluster_request(ctx, '{cluster}, pages));
+  wait_drained(what);
+  if (fault_responses - faults_before != faults)
+    fail($sformatf("%s: pages %02x of cluster %09x gave %0d translation faults, expected %0d", what, pages, cluster,
+                   fault_responses - faults_before, faults));
+  if (leaf_reads(line) - reads_before != reads)
+    fail($sformatf("%s: pages %02x of cluster %09x took %0d leaf reads, expected %0d", what, pages, cluster,
+                   leaf_reads(line) - reads_before, reads));
+endtask
+
+// Cluster of context 4 with a contiguous line. Its number goes into the level-4 index, so
+// that no other cluster of the run shares its upper tables or the walker's cached entries.
+static function bit [32:0] own_cluster(int number, bit write);
+  bit [32:0] cluster;
+  cluster = unused_cluster(number % NUM_BANKS);
+  cluster[32:24] = 9'(200 + number);
+  set_line(4, cluster, contiguous_line(26'(random64()), write));
+  return cluster;
+endfunction
+
+static function void reserve_page(int ctx, bit [32:0] cluster, int page, int bit_index);
+  bit [35:0] vpn;
+  vpn = {cluster, 3'(page)};
+  set_reserved(entry_address(leaf_table(ctx, vpn), vpn, 1), bit_index);
+endfunction
+
 static task run_faults();
   bit [32:0] cluster;
   longint reads_before;
@@ -932,19 +966,84 @@ static task run_faults();
     expect_faults(2, cluster, 1'b0, "walk after an AXI error");
   end
 
-  // random error beats under mixed traffic
+  // reserved bits in the upper entry that a walk reads, twice, because an invalid entry must
+  // not be cached (the second walk to level 2 starts from the cached level-3 entry); then a
+  // reserved bit in its neighbour in the same beat, which must neither fault the walk nor keep
+  // its entries out of the caches
+  program_context(4);
+  for (int level = 4; level >= 2; level--) begin
+    bit [37:0] address;
+    cluster = own_cluster(level, level[0]);
+    address = upper_entry_address(4, {cluster, 3'b0}, level);
+    set_reserved(address, level == 4 ? 63 : level == 3 ? 2 : 38);
+    expect_pages(4, cluster, 8'hFF, 1, 0, $sformatf("reserved bit in the level-%0d entry", level));
+    walk_reads(4, cluster, level == 3 ? 2 : 1, $sformatf("second walk to the reserved level-%0d entry", level));
+    cluster = own_cluster(8 + level, 1'b1);
+    address = upper_entry_address(4, {cluster, 3'b0}, level);
+    set_reserved(address ^ 38'h8, level == 3 ? 11 : 50);
+    expect_pages(4, cluster, 8'hFF, 0, 1, $sformatf("reserved bit beside the level-%0d entry", level));
+    set_line(4, cluster ^ 33'h1, contiguous_line(26'(random64()), 1'b1));
+    walk_reads(4, cluster ^ 33'h1, 1, $sformatf("walk in the leaf table beside a reserved level-%0d entry", level));
+    clear_reserved(address ^ 38'h8);
+  end
+
+  // reserved bit in the walked leaf entry: empty run, and the page is known invalid
+  cluster = own_cluster(5, 1'b1);
+  reserve_page(4, cluster, 5, 40);
+  expect_pages(4, cluster, 8'h20, 1, 1, "reserved bit in the walked leaf entry");
+
+  // the same on the lowest page of a whole lookup: a second walk answers the others, then
+  // the fault comes last, and the run it installed leaves page 0 to a walk of its own
+  cluster = own_cluster(6, 1'b0);
+  reserve_page(4, cluster, 0, 3);
+  expect_pages(4, cluster, 8'hFF, 1, 2, "reserved bit in the leaf entry of page 0");
+  expect_pages(4, cluster, 8'hFF, 1, 1, "hit on pages 1 to 7 with page 0 reserved");
+
+  // reserved bits in other leaf entries, one on each beat: the walked page translates, the
+  // run leaves both out and they fault
+  cluster = own_cluster(7, 1'b1);
+  reserve_page(4, cluster, 2, 11);
+  reserve_page(4, cluster, 6, 63);
+  expect_pages(4, cluster, 8'h02, 0, 1, "reserved bits in leaf entries 2 and 6");
+  expect_pages(4, cluster, 8'hFF, 1, 1, "hit beside reserved leaf entries 2 and 6");
+
+  // axi_rlast wrong on each read of a walk: missing on the beat of each upper level, early
+  // on the first leaf beat, missing on the second; then the same walk with correct bursts
+  for (int target = 0; target < 5; target++) begin
+    bit [37:0] address;
+    int hits_before;
+    cluster = own_cluster(20 + target, target[0]);
+    if (target < 3)
+      address = upper_entry_address(4, {cluster, 3'b0}, 4 - target);
+    else
+      address = leaf_line_address(4, cluster);
+    rlast_targets[target < 3 ? {address[37:5], 5'b0} : address] = target < 3 ? 0 : target - 3;
+    hits_before = rlast_hits;
+    expect_pages(4, cluster, 8'hFF, 1, target < 3 ? 0 : 1, $sformatf("rlast wrong on read %0d of the walk", target));
+    if (rlast_hits == hits_before)
+      fail($sformatf("the walk never read %010x", address));
+    expect_pages(4, cluster, 8'hFF, 0, 1, "walk after a wrong rlast");
+  end
+
+  // random error beats, wrong rlast beats and reserved leaf bits under mixed traffic
   build_pool(48, '{1, 2}, 1'b1);
+  foreach (pool[i])
+    if (random_percent(25))
+      reserve_page(1 + i % 2, pool[i], int'(random_below(PAGES)),
+                   random_percent(50) ? random_range(2, 11) : random_range(38, 63));
   stream_contexts = '{1, 2};
   stream_clusters_min = 1;
   stream_clusters_max = 8;
   stream_random_mask = 1'b1;
   stream_gap_percent = 30;
   error_percent = 6;
+  rlast_percent = 2;
   stream_enable = 1'b1;
   cycles(2000);
   stream_enable = 1'b0;
   wait_drained("random AXI errors");
   error_percent = 0;
+  rlast_percent = 0;
   stream_enable = 1'b1;
   cycles(800);
   stream_enable = 1'b0;
