@@ -1,5 +1,7 @@
 name,figure,value
+tlb_bank,bench_hit_latency_cycles,10
 tlb_bank,bench_hit_lookups_per_cycle,3.983
+tlb_bank,bench_recirculated_latency_cycles,14
 tlb_bank,bench_workload_window_end_ns,4092.6
 tlb_bank,bench_workload_window_start_ns,1870.3
 tlb_bank,cell_area_um2,6952.92
