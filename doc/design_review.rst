@@ -61,7 +61,8 @@ the run or check that covers it has passed.
        from registered state. If placed timing still misses, the credit check
        takes the spare stage and the latency becomes 11.
      - placed timing of the top at SS, then sign-off slack
-     - open: top placed at -22.7 ps, routed top misses
+     - open: the routed top misses setup by 125.9 ps at SS, at the SM ports and
+       the coalescer's stage 0 (``runs/signoff_levels.rst``)
    * - R5
      - A warp touching five clusters in five banks has its fifth cluster
        answered at 14 cycles, beyond the bound.
@@ -131,7 +132,8 @@ the run or check that covers it has passed.
      - 0.5% in the bank and 2.5% at the top, per rail. Sources are pad-sized
        regions on the M9 straps, with bumps over the way blocks.
      - sign-off ir at both levels and the project's sum of the two per rail
-     - bank passed (0.46%); top not run
+     - passed: bank 0.46% and 0.43%, top 1.78% and 2.49% on 16 um bumps every
+       40.32 um a rail, summed at the banks' pins 0.51% and 0.47%
    * - R12
      - The SM registers sit near the south clock pin and the AXI registers
        450 um north. Balanced at SS by buffers, the wire share does not
@@ -141,7 +143,8 @@ the run or check that covers it has passed.
      - ``clk`` runs unloaded to a root at mid-height, with branches of equal
        length to both port groups and the bank pairs.
      - sign-off clocks at SS and FF
-     - open: top tree not yet valid
+     - flow's final report: SM port registers 22.3 ps (SS) and 13.7 ps (FF)
+       from the mean; sign-off's clocks check had not finished
    * - S1
      - The flag says a bank has four free entries. The launch in that cycle
        and the one before it, not yet counted, each send four lookups to that

@@ -152,8 +152,10 @@ given. Vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and
 between M8 and M9 of 0.114 um, to meet the via spacing rules.
 
 The top is fed at its bumps: 16 um pads on the M9 straps, one rail's pads on
-every third strap of that rail and every 60.48 um up the die, the other
-rail's half a step away in both directions. Each pad touches its strap at five
+every other strap of that rail and every 40.32 um up the die, the other
+rail's half a step away in both directions. A pitch of 60.48 um per rail left
+3.4% of drop on VDD and 4.4% on VSS at the SM request registers, against the
+2.5% that the top is given. Each pad touches its strap at five
 points over 16 um. ``scripts/bump_sources.py`` writes them for sign-off's IR
 drop.
 

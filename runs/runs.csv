@@ -40,3 +40,6 @@ top_e12_east,tarpon_tlb,groute,-,-,-,52805 edges,-,-,response pins and merge eas
 top_e13_design,tarpon_tlb,route,-,-,-,-,410,-,kept floorplan with design repair at global route; router stopped at 410 markers
 top_kept_53c0bc4,tarpon_tlb,final,-231.6,-94810,-21.1,0,0,-,kept floorplan; setup repair alone at global route; 154 slew violations
 top_kept_782e5cb,tarpon_tlb,final,-120.2,-105279,-10.1,0,0,-,same flow on the walker RTL that reads every data input; 38 slew violations
+bank_signoff_run3,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: 27 checks pass; record failed on two new bench figures
+top_signoff_layout,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,layout and timing checks; DRC LVS grid placement pass; 30 slew pins; IR 3.4% and 4.4% on the first bump grid
+top_signoff_ir,tarpon_tlb,signoff,-,-,-,-,-,-,IR 1.78% VDD and 2.49% VSS on bumps at 40.32 um a rail

@@ -3,21 +3,23 @@ import sys
 
 # GRID
 # M9 straps run north to south, VDD at x = 9.08 + 20.16 k and VSS at x = 6.48 + 20.16 k.
-# A rail's bumps stand on every third of its straps and every 60.48 um up the die, the other
+# A rail's bumps stand on every other one of its straps and every 40.32 um up the die, the other
 # rail's half a step away in both directions, and each pad touches its strap over 16 um.
 STRAP_PITCH = 20.16
 FIRST_STRAP = {"VDD": 9.08, "VSS": 6.48}
-BUMP_STEP = 3 * STRAP_PITCH
+BUMP_STEP = 2 * STRAP_PITCH
 PAD = 16.0
 POINTS = 5
 DIE = (332.64, 697.68)
-MARGIN = 20.0
+CORE_MARGIN = 2.16
+STRAP_WIDTH = 1.6
+MARGIN = 12.0
 
 lines = ["[power]"]
 for rail, phase in (("VDD", 0.0), ("VSS", 0.5)):
     points = []
     x = FIRST_STRAP[rail] + (1 if phase else 0) * round(BUMP_STEP / 2 / STRAP_PITCH) * STRAP_PITCH
-    while x < DIE[0]:
+    while x + STRAP_WIDTH / 2 <= DIE[0] - CORE_MARGIN:
         y = MARGIN + phase * BUMP_STEP
         while y < DIE[1] - MARGIN:
             for index in range(POINTS):

@@ -1,0 +1,94 @@
+Sign-off of both levels
+=======================
+
+Bank, whole run (bank_signoff_run3)
+-----------------------------------
+
+``signoff run signoff/tlb_bank.toml -j 4`` at 0734f74, on the bank flow of
+that commit (unchanged in content since the earlier bank run) and the bench of
+4009008:
+
+::
+
+   PASS  ir           2 of 2 items passed, 1157 s
+   PASS  mutants      2 of 2 items passed, 1832 s
+   PASS  gatesim      24 of 24 items passed, 1475 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+           bench_hit_latency_cycles, bench_recirculated_latency_cycles
+   SIGNOFF FAIL tlb_bank (not signed off): 27 passed; failed: record; not applicable:
+   frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +3.6 ps and hold +1.4 ps, IR drop 0.46% (VDD) and 0.43% (VSS),
+utilization 62.6%, mutants 93.3% and 95% in control, 47.5 mW. The record
+failed because the bench gained two figures; both were added to
+``runs/signoff.csv`` by hand with the run's own values (10 and 14), and the run
+was started again.
+
+Top, layout and timing checks (top_signoff_layout)
+--------------------------------------------------
+
+``signoff run signoff/tarpon_tlb.toml --only size,equiv,rtl,structure,crossings,
+placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,
+clocks,electrical,sdc,constrained,exceptions,goals -j 6`` at 0734f74:
+
+::
+
+   PASS  placement    4 of 4 items passed, 166 s
+   PASS  crossings    5 of 5 items passed, 293 s
+   PASS  lvs          7 of 7 items passed, 1970 s
+   PASS  grid         7 of 7 items passed, 2731 s
+   PASS  drc          3 of 3 items passed, 3851 s
+   FAIL  electrical   7 of 13 items passed, 4120 s
+           fail slew/func/SS: 30 pins over; worst u_coalescer.u_stage_1.q[823]$_DFF_P_/D 0.5313 ns (at most 0.32)
+   OPEN  slack        28 of 36 items passed, 4122 s
+           fail setup/func/SS: -0.12586 ns (at least 0), sm_rsp_ready to u_merge.next_response_q[168]$_DFFE_PP_/D;
+           2196 of 51403 endpoints miss, by 114.3 ns in all
+           fail hold/func/SS: -0.008098 ns (at least 0), u_bank[4]/wk_cluster[25] to u_spine.g_walk[4].u_walk.q[39]$_DFF_P_/D
+   FAIL  equiv        5 of 6 items passed, 342 s
+           fail macros: 32 of 3716 macro inputs differ from the synthesised netlist: u_bank[7]/scan_in[0], ...
+   FAIL  ir           0 of 2 items passed, 4712 s
+           fail drop/VDD: 3.4089 % (at most 2.5), 23.9 mV at clkbuf_leaf_18__025083_ (105.732, 12.15)
+           fail drop/VSS: 4.3851 % (at most 2.5), 30.7 mV at clkbuf_leaf_15__025083_ (88.182, 11.88)
+
+The structure check failed on the tied AXI burst and size outputs, which the
+configuration now allows with its reason (``--only structure`` then failed
+only on its stale pending row, now removed). The IR drop came from bumps on a
+60.48 um grid a rail, whose rows stood 20 and 50 um above the SM request
+registers. On a 40.32 um grid, with the first rows 12 and 32 um above the
+die's south edge:
+
+::
+
+   PASS  ir           2 of 2 items passed, 1365 s
+           drop/VDD: 1.7794 % (at most 2.5), 12.5 mV at u_walker.u_three_cache.u_sram.u_ram (123.272, 684.72)
+           drop/VSS: 2.4886 % (at most 2.5), 17.4 mV at clkbuf_leaf_15__025083_ (88.182, 11.88)
+
+``make ir-sum`` adds the bank's drop to the top's at each bank's pins:
+
+::
+
+   PASS VDD  0.461 % + 0.046 % = 0.507 % (at most 3)
+   PASS VSS  0.431 % + 0.035 % = 0.466 % (at most 3)
+
+The equivalence and RTL checks fail only where the scan chains pass through
+the banks: the RTL ties the banks' scan inputs low, and ``[[inserted]]`` names
+ports, not the banks' pins (a ``tool:`` row in ``signoff/pending``).
+
+The timing audit of the run (``sdc``, ``constrained``, ``exceptions``,
+``clocks``) and the top's ``routing`` check were still running when these
+records were written; a check that did not finish counts as not run.
+
+Flat timing (make flat-timing)
+------------------------------
+
+On the flow's final netlists and parasitics of 0734f74, one corner a session:
+
+::
+
+   mode   corner    setup     hold  into_bank  into_bank  from_bank  from_bank
+   func   SS       -126.4    -10.1      -44.0      102.7       27.7      -10.1
+   func   FF         14.8     -4.6      291.4       39.4      324.0        0.3
+   shift  SS        491.2    -10.1     3215.3      102.7     3286.9      -10.1
+   shift  FF        613.5     -4.6     3550.7       39.4     3583.3        0.3
+   FAIL flat timing: negative slack

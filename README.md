@@ -9,56 +9,88 @@ in each bank's pending-walk table and are answered by a shared four-level
 page-table walker over AXI4; software programs the page-table bases and starts
 invalidations over APB.
 
-![Placed top, four bank pairs along the spine](doc/layout_top.png)
+![Routed top, four bank pairs along the spine](doc/layout_top.png)
 
-The picture is the placed top (`tarpon_tlb`) with the bank abstract eight
-times. **The design is not signed off.** The bank has a routed database and GDS
-and passes 24 of the sign-off checks; the top is placed, and its routing does
-not yet converge.
+The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
+times, flow of commit 0734f74 on the RTL of 782e5cb. **The design is not
+signed off.** The bank passes every sign-off check but its record, which has
+been fixed since (27 of 28 applicable checks, run `bank_signoff_run3`). The top
+is routed with no router marker and passes DRC, LVS, IR drop, grid and
+placement, but misses setup by 125.9 ps and hold by 8.1 ps at SS.
 
 ## Targets and results
 
+Figures come from the sign-off command (`signoff run`, whole or `--only` as
+named) or from the project's own scripts, on the commit given.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, signoff `--only lock,design,bench` at f9d618d |
+| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, signoff `--only lock,design,bench` at a3ad5a4 |
 | Hitting lookups a cycle, 4 banks | at least 2.6 | 3.327 | `make bench-four-banks` at f9d618d |
-| Hit latency, worst bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency` at f9d618d |
-| Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | bench `+test=latency` at f9d618d |
-| Bench runs passing (top) | 11 of 11 | 11 of 11 | signoff `--only lock,design,bench` at f9d618d |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +3.6 ps (estimate, SRAM typical view) | bank whole sign-off, runs/ `bank_signoff_whole` |
+| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, same run |
+| Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
+| Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
+| Coverage, bank | 90% of lines and branches | 99.29% lines, 99.15% branches | signoff `--only coverage` at 4009008 |
+| Coverage, top | 90% of lines and branches | 99.79% lines, 99.29% branches | signoff `--only coverage` at a3ad5a4 |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | bank whole sign-off at 0734f74 (run `bank_signoff_run3`) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | signoff `--only mutants` at 4009008 |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +3.6 ps (estimate, SRAM typical view) | `bank_signoff_run3` |
 | Bank hold slack, FF | at least 0 | +1.4 ps | same run |
 | Bank utilization | 62% | 62.6% | same run |
-| Bank static IR drop | at most 0.5% | 0.46% (estimate, SRAM power from the specification) | same run |
-| Bank DRC and LVS | clean | clean (0 markers beyond a stock block's) | same run |
+| Bank static IR drop | at most 0.5% | 0.46% VDD, 0.43% VSS (estimate, SRAM power from the specification) | same run |
+| Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 32,000 | 37,494 | same run |
-| Top cells at synthesis | planned 35,000 | 77,191 | runs/ `top_place` |
-| Top placed WNS, SS, ideal clocks | within -37 ps | -22.7 ps | runs/ `top_place` |
-| Top routed, extracted | no markers, slack at least 0 | 23,696 router markers, setup -262.9 ps, hold -35.7 ps | runs/ `top_global_route`, commit 3cc8fa2 |
-| Mutants caught, top bench | 85% of 30, 70% of 20 in control | 80% (24 of 30); control passes | signoff `--only mutants` at f9d618d |
-| Bank routed netlist equal to RTL | proved | proved | `tools/equiv.sh` at c914234 |
-| Flat timing across both levels | closes in every mode | not run | |
-| Summed IR drop, both levels | at most 3% | not run (top grid has no sources yet) | |
+| Top cells at synthesis | planned 35,000 | 77,600 | synthesis at 782e5cb |
+| Top router markers | none | 0 | flow final report at 0734f74; sign-off `routing` still running at the time of writing |
+| Top setup slack, SS | at least 0 | -125.9 ps (2,196 endpoints) | signoff `--only` layout and timing checks (run `top_signoff_layout`) |
+| Top hold slack | at least 0 | -8.1 ps at SS, -6.7 ps at FF | same run |
+| Top DRC, LVS, grid, placement, macros, crossings | clean | clean | same run |
+| Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.78% VDD, 2.49% VSS | signoff `--only power,ir` at 0734f74 with the bump plan of this commit |
+| Summed IR drop at the banks' pins, both levels | at most 3% | 0.51% VDD, 0.47% VSS | `make ir-sum` on the two runs above |
+| SM port registers from the mean clock arrival | within 30 ps | 22.3 ps SS, 13.7 ps FF | flow final report at 0734f74 |
+| Flat timing across both levels | closes in every mode | func setup -126.4 ps, hold -10.1 ps at SS; shift setup passes | `make flat-timing` at 0734f74 |
+| Scan shift through every chain, routed netlists | passes | 33 chains at the top, 4 in the bank, all pass | `make scan-shift` at 0734f74 |
+| No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | `make unknown-start` at 0734f74 |
+| Bank routed netlist equal to RTL | proved | proved | `tools/equiv.sh` in CI |
+| Top routed netlist equal to RTL | proved | no answer after 1,084 s | `tools/equiv.sh tarpon_tlb` at dc64361 |
 
 Figures marked estimate rest on the SRAMs' typical-only timing view (derated
-10%) or on the specification's SRAM power figures. The bank's sign-off figures
-come from the bank RTL of commit 5c3242a and the flow committed at c657246.
+10%) or on the specification's SRAM power figures. Run records are under
+`runs/` (`top_floorplan.rst` for the top's layout).
+
+## RTL freeze
+
+The RTL is frozen at commit 782e5cb (the walker's reserved-field and rlast
+rules are its last change; later commits changed the bench, documents and
+flow only). A later RTL change needs a reason from a report, a review or a
+failing test. The routed outlines are:
+
+| Level | Die | Area | Note |
+|---|---|---|---|
+| `tlb_bank` | 129.60 x 129.60 um | 16,796 um2 | 62.6% utilization of its 16,241 um2 core |
+| `tarpon_tlb` | 332.64 x 697.68 um | 0.2321 mm2 | eight banks, 69.12 um spine, 82.08 and 60.48 um bands |
 
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- The top does not route: the spine's mouth is full and the clock tree adds
-  about 590 ps of latency, so hold repair adds tens of thousands of buffers
-  (`runs/`).
-- The bank's coverage (81.8% of branches), mutants (33% and 25% in the bank's
-  own sign-off run) and gate simulation from an all-ones start fail; the bench
-  reaches the bank only through the top. RTL assertions fire before reset has
-  acted when the simulation starts from random or all-ones state.
-- The top's mutants are at 80% of 30, below 85%.
-- No whole sign-off run of the top has been made, and flat timing across both
-  levels and the summed IR drop are not done. The scan shift simulation passes
-  on both routed netlists (`make scan-shift`). RTL freeze is not declared.
-- CI stops the top at placement, because its routing does not converge.
+- Top setup misses by 125.9 ps at SS. The SM ports have 260 ps of the cycle,
+  and 5% OCV on a 606 ps clock latency takes about 60 ps of it: sm_rsp_ready
+  must select 585 register inputs, and the coalescer's stage 0 and the SM
+  inputs follow. Two repair rounds on the routed top mended hold but cost 37
+  and 64 ps of setup, so the flow keeps the unrepaired route.
+- Top hold misses by 8.1 ps, and 30 pins break the slew limit (design repair
+  on the global routes overfilled the south band).
+- The top's equivalence and RTL checks fail only on the 32 bank scan inputs
+  that the chains rewire, which the sign-off command's `[[inserted]]` can't
+  name (a `tool:` row); the project's own equivalence run on the top ends
+  without an answer.
+- Flat timing misses as the top does. No whole sign-off run of the top was
+  made in one piece: its checks ran as `--only` groups, and the timing
+  audit (`constrained`, `exceptions`, `sdc`, `clocks`) had not finished when
+  these figures were written.
+- The bank's whole run failed only its record; a new run with the two
+  latency figures added to `runs/signoff.csv` is the next step.
 
 ## Use
 
@@ -69,9 +101,12 @@ its version and the steps it runs.
 
     make place          # both levels through placement
     make route          # both levels through detailed routing and GDS
-    make bench          # the eleven bench runs
+    make bench          # the twelve bench runs
     make bench-four-banks
     make model          # the protocol models (outside CI)
+    make flat-timing    # both levels flat, func and shift, SS and FF
+    make ir-sum         # IR drop of both levels summed per rail
+    make scan-shift unknown-start
     make ci             # the test command: what CI runs
 
 `make ci` is the test command. `.ci/run` installs what it needs and calls it.
