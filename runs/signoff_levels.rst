@@ -25,6 +25,29 @@ failed because the bench gained two figures; both were added to
 ``runs/signoff.csv`` by hand with the run's own values (10 and 14), and the run
 was started again.
 
+Bank, whole run (bank_signoff_run4)
+-----------------------------------
+
+``signoff run signoff/tlb_bank.toml -j 5`` at 938ded7, with the two figures
+in ``runs/signoff.csv``:
+
+::
+
+   PASS  slack        36 of 36 items passed, 191 s
+   PASS  rtl          6 of 6 items passed, 377 s
+   PASS  routing      6 of 6 items passed, 768 s
+   PASS  coverage     3 of 3 items passed, 1052 s
+   PASS  clocks       10 of 10 items passed, 1135 s
+   PASS  ir           2 of 2 items passed, 1216 s
+   PASS  drc          3 of 3 items passed, 1222 s
+   PASS  gatesim      24 of 24 items passed, 1451 s
+   PASS  mutants      2 of 2 items passed, 1727 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures are those of run 3: setup +3.6 ps, hold +1.4 ps, IR drop 0.46%,
+utilization 62.6%, mutants 93.3% and 95%, 47.5 mW.
+
 Top, layout and timing checks (top_signoff_layout)
 --------------------------------------------------
 

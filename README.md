@@ -13,8 +13,8 @@ invalidations over APB.
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
 times, flow of commit 0734f74 on the RTL of 782e5cb. **The design is not
-signed off.** The bank passes every sign-off check but its record, which has
-been fixed since (27 of 28 applicable checks, run `bank_signoff_run3`). The top
+signed off.** The bank `tlb_bank` is signed off: its whole sign-off run gives
+SIGNOFF PASS, 28 checks (run `bank_signoff_run4`, commit 938ded7). The top
 is routed with no router marker and passes DRC, LVS, IR drop, grid and
 placement, but misses setup by 125.9 ps and hold by 8.1 ps at SS.
 
@@ -32,9 +32,9 @@ named) or from the project's own scripts, on the commit given.
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
 | Coverage, bank | 90% of lines and branches | 99.29% lines, 99.15% branches | signoff `--only coverage` at 4009008 |
 | Coverage, top | 90% of lines and branches | 99.79% lines, 99.29% branches | signoff `--only coverage` at a3ad5a4 |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | bank whole sign-off at 0734f74 (run `bank_signoff_run3`) |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | bank whole sign-off, run `bank_signoff_run4` at 938ded7 |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | signoff `--only mutants` at 4009008 |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +3.6 ps (estimate, SRAM typical view) | `bank_signoff_run3` |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +3.6 ps (estimate, SRAM typical view) | `bank_signoff_run4` |
 | Bank hold slack, FF | at least 0 | +1.4 ps | same run |
 | Bank utilization | 62% | 62.6% | same run |
 | Bank static IR drop | at most 0.5% | 0.46% VDD, 0.43% VSS (estimate, SRAM power from the specification) | same run |
@@ -89,8 +89,7 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   made in one piece: its checks ran as `--only` groups, and the timing
   audit (`constrained`, `exceptions`, `sdc`, `clocks`) had not finished when
   these figures were written.
-- The bank's whole run failed only its record; a new run with the two
-  latency figures added to `runs/signoff.csv` is the next step.
+- The top's `levels` check was not run after the bank's passing run.
 
 ## Use
 
