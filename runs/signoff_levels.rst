@@ -98,9 +98,20 @@ The equivalence and RTL checks fail only where the scan chains pass through
 the banks: the RTL ties the banks' scan inputs low, and ``[[inserted]]`` names
 ports, not the banks' pins (a ``tool:`` row in ``signoff/pending``).
 
-The timing audit of the run (``sdc``, ``constrained``, ``exceptions``,
-``clocks``) and the top's ``routing`` check were still running when these
-records were written; a check that did not finish counts as not run.
+The timing audit and the top's routing check took the run to 3.3 hours:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 11597 s
+   PASS  constrained  19 of 19 items passed, 11597 s
+   PASS  sdc          23 of 23 items passed, 11599 s
+   FAIL  clocks       16 of 17 items passed, 11597 s
+           fail pending/*: nothing fails under the pending row tarpon_tlb:clocks: remove the row
+   FAIL  routing      6 of 7 items passed, 11924 s
+           fail pending/*: nothing fails under the pending row tarpon_tlb:routing: remove the row
+
+Both rows were removed. The goals check had no bench figures in this run
+(the bench ran in CI, where both goals pass).
 
 Flat timing (make flat-timing)
 ------------------------------

@@ -41,10 +41,10 @@ named) or from the project's own scripts, on the commit given.
 | Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 32,000 | 37,494 | same run |
 | Top cells at synthesis | planned 35,000 | 77,600 | synthesis at 782e5cb |
-| Top router markers | none | 0 | flow final report at 0734f74; sign-off `routing` still running at the time of writing |
+| Top routing | no marker, no open or short | passes | sign-off `routing` in run `top_signoff_layout` |
 | Top setup slack, SS | at least 0 | -125.9 ps (2,196 endpoints) | signoff `--only` layout and timing checks (run `top_signoff_layout`) |
 | Top hold slack | at least 0 | -8.1 ps at SS, -6.7 ps at FF | same run |
-| Top DRC, LVS, grid, placement, macros, crossings | clean | clean | same run |
+| Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
 | Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.78% VDD, 2.49% VSS | signoff `--only power,ir` at 0734f74 with the bump plan of this commit |
 | Summed IR drop at the banks' pins, both levels | at most 3% | 0.51% VDD, 0.47% VSS | `make ir-sum` on the two runs above |
 | SM port registers from the mean clock arrival | within 30 ps | 22.3 ps SS, 13.7 ps FF | flow final report at 0734f74 |
@@ -86,9 +86,9 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   name (a `tool:` row); the project's own equivalence run on the top ends
   without an answer.
 - Flat timing misses as the top does. No whole sign-off run of the top was
-  made in one piece: its checks ran as `--only` groups, and the timing
-  audit (`constrained`, `exceptions`, `sdc`, `clocks`) had not finished when
-  these figures were written.
+  made in one piece: its checks ran as `--only` groups (the layout and timing
+  run took 3.3 hours), and its `levels` and `goals` checks were not run with
+  the bench; the bench's goals pass in CI.
 - The top's `levels` check was not run after the bank's passing run.
 
 ## Use
