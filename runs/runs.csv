@@ -44,3 +44,4 @@ bank_signoff_run3,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: 27 checks 
 top_signoff_layout,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,layout and timing checks; DRC LVS grid placement pass; 30 slew pins; IR 3.4% and 4.4% on the first bump grid
 top_signoff_ir,tarpon_tlb,signoff,-,-,-,-,-,-,IR 1.78% VDD and 2.49% VSS on bumps at 40.32 um a rail
 bank_signoff_run4,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: SIGNOFF PASS, 28 checks
+top_equiv_hold,tarpon_tlb,signoff,-,-,-,-,-,-,equiv and rtl pass with the banks' scan inputs held low under [[inserted]]

@@ -98,6 +98,25 @@ The equivalence and RTL checks fail only where the scan chains pass through
 the banks: the RTL ties the banks' scan inputs low, and ``[[inserted]]`` names
 ports, not the banks' pins (a ``tool:`` row in ``signoff/pending``).
 
+Equivalence and RTL again (top_equiv_hold)
+------------------------------------------
+
+The sign-off command (1.6d) takes ``INSTANCE/PIN`` and ``CELL/PIN`` in
+``[[inserted]]`` ``hold``. With ``hold = { scan_en = 0, "tlb_bank/scan_in" = 0 }``
+the functional comparison holds the banks' scan inputs low, as the RTL ties
+them, and both checks pass on the same layout
+(``signoff run signoff/tarpon_tlb.toml --only equiv,rtl``):
+
+::
+
+   PASS  equiv        6 of 6 items passed, 83 s
+           note: compared only with scan_en = 0, tlb_bank/scan_in = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 28 more
+   PASS  rtl          6 of 6 items passed, 111 s
+           note: compared only with scan_en = 0, tlb_bank/scan_in = 0
+
+The two ``tool:`` rows are gone from ``signoff/pending``.
+
 The timing audit and the top's routing check took the run to 3.3 hours:
 
 ::

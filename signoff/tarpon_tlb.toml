@@ -81,7 +81,7 @@ from = ["u_control.u_apb_port.command_address", "u_control.u_apb_port.command_da
 reason = "held until the other side has seen the synchronized request or acknowledge"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "tlb_bank/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after placement"

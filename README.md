@@ -45,6 +45,7 @@ named) or from the project's own scripts, on the commit given.
 | Top setup slack, SS | at least 0 | -125.9 ps (2,196 endpoints) | signoff `--only` layout and timing checks (run `top_signoff_layout`) |
 | Top hold slack | at least 0 | -8.1 ps at SS, -6.7 ps at FF | same run |
 | Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
+| Top equivalence and RTL match (sign-off, scan held off) | pass | pass, 6 of 6 items each | signoff `--only equiv,rtl` at this commit (run `top_equiv_hold`) |
 | Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.78% VDD, 2.49% VSS | signoff `--only power,ir` at 0734f74 with the bump plan of this commit |
 | Summed IR drop at the banks' pins, both levels | at most 3% | 0.51% VDD, 0.47% VSS | `make ir-sum` on the two runs above |
 | SM port registers from the mean clock arrival | within 30 ps | 22.3 ps SS, 13.7 ps FF | flow final report at 0734f74 |
@@ -81,10 +82,9 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   and 64 ps of setup, so the flow keeps the unrepaired route.
 - Top hold misses by 8.1 ps, and 30 pins break the slew limit (design repair
   on the global routes overfilled the south band).
-- The top's equivalence and RTL checks fail only on the 32 bank scan inputs
-  that the chains rewire, which the sign-off command's `[[inserted]]` can't
-  name (a `tool:` row); the project's own equivalence run on the top ends
-  without an answer.
+- The project's own equivalence run on the top (`tools/equiv.sh tarpon_tlb`)
+  ends without an answer; the sign-off command's equivalence and RTL checks
+  pass on the top (run `top_equiv_hold`).
 - Flat timing misses as the top does. No whole sign-off run of the top was
   made in one piece: its checks ran as `--only` groups (the layout and timing
   run took 3.3 hours), and its `levels` and `goals` checks were not run with
