@@ -1,5 +1,7 @@
 include = ["signoff/tarpon_tlb.limits.toml", "signoff/tarpon_tlb.power.toml"]
 design = "design.json"
+# The top is large: every tool of a run gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/tarpon_tlb/1_synth.v"
