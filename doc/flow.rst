@@ -13,7 +13,7 @@ typical-only timing view, which is derated by 10%, are estimates.
 Bank outline
 ------------
 
-We size the bank from its first full synthesis. The standard-cell area is
+The bank is sized from its first full synthesis. The standard-cell area is
 allowed 20% of growth for scan flops, clock tree, repair and SRAM hold buffers,
 and the outline is chosen for 62% utilization, counted as standard cells, taps
 and macros over the core area.
@@ -172,7 +172,7 @@ whole spine from a band's register to the far pair arrived at the bank pin
 53 ps clock to output and 465 ps of repeated wire over about 480 um, some
 100 ps per 100 um at SS with the 5% derate). The plan put the lookup launch
 register at the spine root, which would halve that run, but placement keeps it
-next to the leader logic in the south band. We therefore give every spine bus
+next to the leader logic in the south band. Every spine bus therefore has
 540 ps on the top's side.
 
 .. list-table::

@@ -12,7 +12,7 @@ Software programs the page-table bases and starts invalidations over APB.
 The ports, registers and race outcomes are specified in *Tarpon-TLB
 interface*, and this note does not repeat them.
 
-We build the design in ASAP7 at 1.35 GHz (740.74 ps) at SS, 0.63 V, 100 C.
+The design is built in ASAP7 at 1.35 GHz (740.74 ps) at SS, 0.63 V, 100 C.
 It has two levels: the hardened bank ``tlb_bank``, placed eight times from one
 abstract, and the top ``tarpon_tlb``. ``NUM_BANKS`` sizes the design. It is 8,
 and 4 is the other accepted value (define ``TARPON_FOUR_BANKS``).
@@ -206,7 +206,7 @@ The spare stage has two possible uses, and only one can be taken:
 - a stage of its own for the credit check, if placed timing misses at edge 4.
 
 Either makes the latency 11. The budgets below leave 48 ps on the lookup hop
-by estimate, and we do not plan on the spare stage.
+by estimate, and the plan does not count on the spare stage.
 
 Each leader stage is a priority pick of the first remaining lane, a 32-to-1
 mux of its 33 cluster bits and 32 equality compares. It is the longest logic
@@ -396,7 +396,7 @@ to M4 are blocked over the macro. Each macro sits behind a wrapper that holds
 chip enable off while ``scan_en`` is high.
 
 The only timing view is typical (0.7 V, 25 C), with 218 ps clock-to-output and
-50 ps setup and hold. We time the macros with a 10% derate (240 ps and 55 ps),
+50 ps setup and hold. The macros are timed with a 10% derate (240 ps and 55 ps),
 and every figure that rests on them is an estimate. That includes the SRAM
 paths and the macro power of 3.0 mW for each 256x64 and 1.8 mW for each
 128x64 macro.
@@ -500,8 +500,8 @@ Bank outline
 ~~~~~~~~~~~~
 
 Utilization is counted as standard cells, taps and macros over the bank's
-core area on the routed bank, and the target is 62%. We take the average cell
-area from the kit's LEF (``asap7sc7p5t_28_L_1x_220121a``, rows 0.27 um). The
+core area on the routed bank, and the target is 62%. The average cell
+area comes from the kit's LEF (``asap7sc7p5t_28_L_1x_220121a``, rows 0.27 um). The
 scan flop ``SDFHx1`` is 1.35 x 0.27 um (0.365 um2). The mean of 27 common
 logic cells (inverters, buffers, two- and three-input gates, AOI and OAI,
 XOR, half adder) is 0.086 um2. The bank's registers are about 6,000 of its
@@ -726,16 +726,16 @@ Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
 The lookups launch at edge 4 from the spine root and must reach the bank's
-input register at edge 5. We take the worst pin position, at the north end of
+input register at edge 5. The worst pin position is taken, at the north end of
 the north pair, 486 um up the spine and 20 um across, about 0.51 mm. The band
 buses run the same length plus their depth into the band, about 0.53 mm.
 
-We estimate repeated-wire delay from the platform's layer values (M5
+Repeated-wire delay is estimated from the platform's layer values (M5
 19.3 ohm/um and 0.172 fF/um, M6 11.9 and 0.176, M7 12.5 and 0.147) and the
 SS table of ``BUFx12f`` (0.39 ps/fF drive, 2.3 fF input, 22 ps intrinsic),
 with Elmore delay, optimally spaced repeaters and no coupling. That gives
 about 440 ps/mm on M5, 360 on M6 and 330 on M7, at a spacing of 135 to
-180 um. These are estimates. We budget 450 ps/mm on M5 and M6 and 350 ps/mm
+180 um. These are estimates. The budget is 450 ps/mm on M5 and M6 and 350 ps/mm
 on M7 until placed timing replaces them.
 
 .. list-table::

@@ -18,7 +18,7 @@ The lookup launch register stays in the south band next to the leader logic,
 so lookups run the whole spine to the north pair, and repeated wire costs about
 100 ps per 100 um at SS with the 5% derate.
 
-We set every spine bus to 540 ps on both sides. With the reset also at 540 ps,
+Every spine bus was set to 540 ps on both sides. With the reset also at 540 ps,
 the bank failed on its reset tree, which fans out to every flop:
 
 ::

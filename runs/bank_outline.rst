@@ -23,8 +23,8 @@ against 0.292 for DFFHQNx1), and port buffers and repair add the rest. At
 Fix
 ---
 
-We derived the outline from the full synthesis with the 20% growth allowance,
-as the flow notes show, and cut the core margin to 1.08 um (four rows), which
+The outline comes from the full synthesis with the 20% growth allowance,
+as the flow notes show, and the core margin was cut to 1.08 um (four rows), which
 the pins and rails need and no more. The die became 129.6 um square, with a
 core of 16,241 um2. The SRAM origins were snapped to 0.432 um at the same time,
 because a core edge of 1.08 um put the SRAMs' M4 pins half a track off.

@@ -45,3 +45,4 @@ top_signoff_layout,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,layout and timin
 top_signoff_ir,tarpon_tlb,signoff,-,-,-,-,-,-,IR 1.78% VDD and 2.49% VSS on bumps at 40.32 um a rail
 bank_signoff_run4,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: SIGNOFF PASS, 28 checks
 top_equiv_hold,tarpon_tlb,signoff,-,-,-,-,-,-,equiv and rtl pass with the banks' scan inputs held low under [[inserted]]
+top_response_gates,tarpon_tlb,groute,-381.6,-124846,-,-,-,-,50 small clock gates on the SM response and next registers: gates miss by 96-114 ps (ICG setup 57 ps); outputs -148 ps; not taken

@@ -24,8 +24,8 @@ had put the merge FIFOs beside the banks whose responses they take.
 Tried
 -----
 
-We held the flops within two gates of each SM and walk port, and the clock
-gates within three, in a placement region along their edge (15.12 um deep in
+The flops within two gates of each SM and walk port, and the clock
+gates within three, were held in a placement region along their edge (15.12 um deep in
 the south, 10.8 um in the north). The scan stage first dropped the group
 membership, because it recreates each flop; it now carries the group over.
 

@@ -48,7 +48,7 @@ same RTL and netlist:
      - -20.7
      - -0.3
 
-We keep 69.12 um, so the top is 332.64 um wide. The global route is a probe
+The spine stays at 69.12 um, so the top is 332.64 um wide. The global route is a probe
 with the default layer adjustments and no clock tree; routing proper is not
 part of the flow yet. The first runs used the same commands from a scratch
 script, which became ``flow/route_probe.tcl``.
