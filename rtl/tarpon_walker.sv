@@ -709,11 +709,14 @@ module tarpon_walker
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks start at the first reset, because the state before it is arbitrary.
+  // The checks start once the reset has been low at four edges in a row. The state before it
+  // is arbitrary, and so is a reset pipeline's for its first edges, which may pulse the reset.
+  logic [2:0]                               reset_edges = '0;
   logic                                     reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    reset_edges <= rst_n ? 3'd0 : (reset_edges == 3'd4) ? 3'd4 : reset_edges + 3'd1;
+    if (!rst_n && reset_edges == 3'd3)
       reset_seen <= 1'b1;
   end
 
