@@ -46,3 +46,6 @@ top_signoff_ir,tarpon_tlb,signoff,-,-,-,-,-,-,IR 1.78% VDD and 2.49% VSS on bump
 bank_signoff_run4,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: SIGNOFF PASS, 28 checks
 top_equiv_hold,tarpon_tlb,signoff,-,-,-,-,-,-,equiv and rtl pass with the banks' scan inputs held low under [[inserted]]
 top_response_gates,tarpon_tlb,groute,-381.6,-124846,-,-,-,-,50 small clock gates on the SM response and next registers: gates miss by 96-114 ps (ICG setup 57 ps); outputs -148 ps; not taken
+top_whole,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,whole sign-off at 68570e2: SIGNOFF FAIL; 25 pass; gatesim fails (RTL checks before reset); IR 2.87% and 2.50% with bank power; slack and electrical open
+bank_signoff_run5,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off at e55ccc3: SIGNOFF PASS, 27 checks
+top_rtl_checks,tarpon_tlb,signoff,-,-,-,-,-,-,design bench coverage gatesim mutants at e55ccc3: all pass; gatesim 24 of 24

@@ -132,6 +132,70 @@ The timing audit and the top's routing check took the run to 3.3 hours:
 Both rows were removed. The goals check had no bench figures in this run
 (the bench ran in CI, where both goals pass).
 
+Top, whole run (top_whole)
+--------------------------
+
+``signoff run signoff/tarpon_tlb.toml -j 8 --record`` at 68570e2, the layout
+of 0734f74, in 2 hours 48 minutes. The run ends SIGNOFF FAIL: 25 checks pass,
+gatesim and ir fail, slack and electrical stay open under their pending rows.
+
+::
+
+   FAIL  gatesim      0 of 24 items passed, 436 s
+           fail synth/test=workload: fails from seed1, seed3: %Error: bank_pending_walks.sv:446:
+           Assertion failed in tarpon_tb.dut.u_u_bank[0].u_pending_walks.walk_credit_range
+   FAIL  ir           0 of 2 items passed, 8940 s
+           fail drop/VDD: 2.8689 % (at most 2.5), 20.1 mV at u_bank[2] (66.96, 289.824)
+           fail drop/VSS: 2.5031 % (at most 2.5), 17.5 mV at clkbuf_leaf_15__025083_ (88.182, 11.88)
+   OPEN  electrical   7 of 13 items passed, 3000 s
+   OPEN  slack        28 of 36 items passed, 3010 s
+   PASS  drc          3 of 3 items passed, 3642 s
+   PASS  lvs          7 of 7 items passed, 3122 s
+   PASS  routing      6 of 6 items passed, 9616 s
+   PASS  clocks       16 of 16 items passed, 8654 s
+   PASS  equiv        6 of 6 items passed, 176 s
+   PASS  rtl          6 of 6 items passed, 432 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+
+The other passing checks are lock, size, structure, design, bench, coverage,
+crossings, placement, mutants, grid, power, macros, parasitics, corners,
+exceptions, constrained and sdc.
+
+Gatesim: a bank's reset comes through the top's reset pipeline, whose
+arbitrary first state pulsed it low for one edge, so the bank's RTL checks
+began on state that no reset had set. The checks of every module now start
+once its reset has been low at four edges in a row (e55ccc3, netlists
+unchanged). On that commit ``--only design,bench,coverage,gatesim,mutants``
+passes all five (run ``top_rtl_checks``):
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 403 s
+
+IR drop: the power check counts every bank at the 47.46 mW of its own
+sign-off run, 467.5 mW in all at TT. The earlier ``--only power,ir`` run,
+which passed at 1.78% and 2.49%, counted the banks at what their Liberty
+views state, which is nothing. With their current the drop misses the top's share
+of 2.5%, so the row ``tarpon_tlb:ir`` stands in ``signoff/pending``. The
+drop summed at the banks' pins (``make ir-sum`` on this run and the bank's
+run ``bank_signoff_run5``) misses on VDD:
+
+::
+
+   top  VDD  2.869 % at u_bank\[2\] (66.9600, 289.8240) (build/signoff/top_whole)
+   top  VSS  2.416 % at u_bank\[5\] (265.6800, 429.8400) (build/signoff/top_whole)
+   FAIL VDD  0.461 % + 2.869 % = 3.330 % (at most 3)
+   PASS VSS  0.431 % + 2.416 % = 2.847 % (at most 3)
+
+Bank, whole run on the new checks (bank_signoff_run5)
+-----------------------------------------------------
+
+``signoff run signoff/tlb_bank.toml -j 8 --record`` at e55ccc3, whose RTL
+differs from 938ded7 only in the checks' start, ends SIGNOFF PASS with 27
+checks passing: setup +3.6 ps, hold +1.4 ps, IR 0.46%, utilization 62.6%,
+coverage 99.31% of lines and 99.27% of branches, mutants 93.3% and 95%.
+
 Flat timing (make flat-timing)
 ------------------------------
 

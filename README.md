@@ -14,9 +14,13 @@ invalidations over APB.
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
 times, flow of commit 0734f74 on the RTL of 782e5cb. **The design is not
 signed off.** The bank `tlb_bank` is signed off: its whole sign-off run gives
-SIGNOFF PASS, 28 checks (run `bank_signoff_run4`, commit 938ded7). The top
-is routed with no router marker and passes DRC, LVS, IR drop, grid and
-placement, but misses setup by 125.9 ps and hold by 8.1 ps at SS.
+SIGNOFF PASS with 27 checks passing (run `bank_signoff_run5`, commit
+e55ccc3). The top's whole sign-off run ends SIGNOFF FAIL (run `top_whole`,
+commit 68570e2): 25 checks pass, among them DRC, LVS, routing, equivalence
+and the RTL match, but it misses setup by 125.9 ps and hold by 8.1 ps at
+SS, 30 pins break the slew limit, and its IR drop is 2.87% against 2.5%.
+Its gate-level runs failed on RTL checks that started before reset, which
+e55ccc3 fixes (they pass in run `top_rtl_checks`).
 
 ## Targets and results
 
@@ -30,24 +34,27 @@ named) or from the project's own scripts, on the commit given.
 | Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, same run |
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
-| Coverage, bank | 90% of lines and branches | 99.29% lines, 99.15% branches | signoff `--only coverage` at 4009008 |
-| Coverage, top | 90% of lines and branches | 99.79% lines, 99.29% branches | signoff `--only coverage` at a3ad5a4 |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | bank whole sign-off, run `bank_signoff_run4` at 938ded7 |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | signoff `--only mutants` at 4009008 |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +3.6 ps (estimate, SRAM typical view) | `bank_signoff_run4` |
+| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `bank_signoff_run5` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.38% branches | run `top_rtl_checks` |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `bank_signoff_run5` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | signoff `--only design,bench,coverage,gatesim,mutants` at e55ccc3 (run `top_rtl_checks`) |
+| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | run `top_rtl_checks`; 0 of 24 in `top_whole` at 68570e2, before the fix |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +3.6 ps (estimate, SRAM typical view) | bank whole sign-off, run `bank_signoff_run5` at e55ccc3 |
 | Bank hold slack, FF | at least 0 | +1.4 ps | same run |
 | Bank utilization | 62% | 62.6% | same run |
 | Bank static IR drop | at most 0.5% | 0.46% VDD, 0.43% VSS (estimate, SRAM power from the specification) | same run |
 | Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 32,000 | 37,494 | same run |
 | Top cells at synthesis | planned 35,000 | 77,600 | synthesis at 782e5cb |
-| Top routing | no marker, no open or short | passes | sign-off `routing` in run `top_signoff_layout` |
-| Top setup slack, SS | at least 0 | -125.9 ps (2,196 endpoints) | signoff `--only` layout and timing checks (run `top_signoff_layout`) |
+| Top routing | no marker, no open or short | passes | top whole sign-off, run `top_whole` at 68570e2 (layout of 0734f74) |
+| Top setup slack, SS | at least 0 | -125.9 ps (2,196 endpoints) | `top_whole` |
 | Top hold slack | at least 0 | -8.1 ps at SS, -6.7 ps at FF | same run |
 | Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
-| Top equivalence and RTL match (sign-off, scan held off) | pass | pass, 6 of 6 items each | signoff `--only equiv,rtl` at this commit (run `top_equiv_hold`) |
-| Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.78% VDD, 2.49% VSS | signoff `--only power,ir` at 0734f74 with the bump plan of this commit |
-| Summed IR drop at the banks' pins, both levels | at most 3% | 0.51% VDD, 0.47% VSS | `make ir-sum` on the two runs above |
+| Top slew limit, SS | 320 ps | 30 pins over, worst 531 ps | same run |
+| Top power, workload at TT | none | 467.5 mW, each bank at the 47.46 mW of its own run | same run |
+| Top equivalence and RTL match (sign-off, scan held off) | pass | pass, 6 of 6 items each | `top_whole` |
+| Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 2.87% VDD, 2.50% VSS | `top_whole` (an earlier `--only power,ir` run read 1.78% and 2.49% with no bank current) |
+| Summed IR drop at the banks' pins, both levels | at most 3% | 3.33% VDD, 2.85% VSS | `make ir-sum` on `bank_signoff_run5` and `top_whole` |
 | SM port registers from the mean clock arrival | within 30 ps | 22.3 ps SS, 13.7 ps FF | flow final report at 0734f74 |
 | Flat timing across both levels | closes in every mode | func setup -126.4 ps, hold -10.1 ps at SS; shift setup passes | `make flat-timing` at 0734f74 |
 | Scan shift through every chain, routed netlists | passes | 33 chains at the top, 4 in the bank, all pass | `make scan-shift` at 0734f74 |
@@ -79,17 +86,23 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   and 5% OCV on a 606 ps clock latency takes about 60 ps of it: sm_rsp_ready
   must select 585 register inputs, and the coalescer's stage 0 and the SM
   inputs follow. Two repair rounds on the routed top mended hold but cost 37
-  and 64 ps of setup, so the flow keeps the unrepaired route.
+  and 64 ps of setup, so the flow keeps the unrepaired route. Small clock
+  gates on the response registers did not help
+  (`runs/top_response_gates.rst`). The top's latency, set by the bank's
+  insertion delay and the trunk to the root, is the lever left.
 - Top hold misses by 8.1 ps, and 30 pins break the slew limit (design repair
   on the global routes overfilled the south band).
+- The top's IR drop is 2.87% on VDD and 2.50% on VSS against its 2.5% share,
+  and the drop summed at the banks' pins is 3.33% on VDD against 3%, now that
+  the power check counts each bank at its own run's 47.46 mW.
 - The project's own equivalence run on the top (`tools/equiv.sh tarpon_tlb`)
   ends without an answer; the sign-off command's equivalence and RTL checks
-  pass on the top (run `top_equiv_hold`).
-- Flat timing misses as the top does. No whole sign-off run of the top was
-  made in one piece: its checks ran as `--only` groups (the layout and timing
-  run took 3.3 hours), and its `levels` and `goals` checks were not run with
-  the bench; the bench's goals pass in CI.
-- The top's `levels` check was not run after the bank's passing run.
+  pass on the top.
+- Flat timing misses as the top does.
+- The top's whole run (`top_whole`) is of 68570e2. Its gatesim failure is
+  fixed at e55ccc3, whose RTL checks pass in `top_rtl_checks`, but no whole
+  top run was made on e55ccc3. Both levels' netlists and layouts are the same
+  at the two commits.
 
 ## Use
 
