@@ -49,3 +49,4 @@ top_response_gates,tarpon_tlb,groute,-381.6,-124846,-,-,-,-,50 small clock gates
 top_whole,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,whole sign-off at 68570e2: SIGNOFF FAIL; 25 pass; gatesim fails (RTL checks before reset); IR 2.87% and 2.50% with bank power; slack and electrical open
 bank_signoff_run5,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off at e55ccc3: SIGNOFF PASS, 27 checks
 top_rtl_checks,tarpon_tlb,signoff,-,-,-,-,-,-,design bench coverage gatesim mutants at e55ccc3: all pass; gatesim 24 of 24
+top_upper_straps,tarpon_tlb,signoff,-130.5,-111004,-19.8,0,0,-,M8 and M9 straps 2.0 um every 10.08 um: IR 1.80% and 1.51% with bank power; summed 2.26% and 1.94%; not yet in the flow (no DRC or routing check)

@@ -94,7 +94,9 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   on the global routes overfilled the south band).
 - The top's IR drop is 2.87% on VDD and 2.50% on VSS against its 2.5% share,
   and the drop summed at the banks' pins is 3.33% on VDD against 3%, now that
-  the power check counts each bank at its own run's 47.46 mW.
+  the power check counts each bank at its own run's 47.46 mW. A trial with
+  M8 and M9 straps twice as dense read 1.80% and 1.51%, and 2.26% summed
+  (`runs/top_upper_straps.rst`); that grid is not yet in the flow.
 - The project's own equivalence run on the top (`tools/equiv.sh tarpon_tlb`)
   ends without an answer; the sign-off command's equivalence and RTL checks
   pass on the top.
