@@ -19,7 +19,7 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/${level}_gl
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Each level names the repairs that it makes here (groute_repairs: design, setup, hold).
+# Each level names the repairs that it makes here (groute_repairs: design, setup, hold, pad).
 global_route -start_incremental
 if {"design" in $groute_repairs} {
   repair_design
@@ -29,6 +29,11 @@ if {"setup" in $groute_repairs} {
 }
 if {"hold" in $groute_repairs} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+  source flow/hold.tcl
+  pad_hold $hold_margin $hold_fix_setup_reserve $hold_fix_buffer {estimate_parasitics -global_routing}
+} elseif {"pad" in $groute_repairs} {
+  # Hold padding alone: a fast buffer in front of each end that misses hold on the global
+  # routes and has the setup slack to carry it.
   source flow/hold.tcl
   pad_hold $hold_margin $hold_fix_setup_reserve $hold_fix_buffer {estimate_parasitics -global_routing}
 }

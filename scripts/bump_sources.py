@@ -2,17 +2,18 @@
 import sys
 
 # GRID
-# M9 straps run north to south, VDD at x = 9.08 + 20.16 k and VSS at x = 6.48 + 20.16 k.
-# A rail's bumps stand on every other one of its straps and every 40.32 um up the die, the other
-# rail's half a step away in both directions, and each pad touches its strap over 16 um.
-STRAP_PITCH = 20.16
-FIRST_STRAP = {"VDD": 9.08, "VSS": 6.48}
-BUMP_STEP = 2 * STRAP_PITCH
+# M9 straps, 2.0 um wide, run north to south with their west edges at x = 9.48 + 10.08 k for VDD
+# and x = 6.48 + 10.08 k for VSS. A rail's bumps stand on every fourth one of its straps, 40.32 um
+# apart, and every 40.32 um up the die, the other rail's half a step away in both directions, and
+# each pad touches its strap over 16 um.
+STRAP_PITCH = 10.08
+FIRST_STRAP = {"VDD": 9.48, "VSS": 6.48}
+BUMP_STEP = 40.32
 PAD = 16.0
 POINTS = 5
 DIE = (332.64, 697.68)
 CORE_MARGIN = 2.16
-STRAP_WIDTH = 1.6
+STRAP_WIDTH = 2.0
 MARGIN = 12.0
 
 lines = ["[power]"]

@@ -55,14 +55,17 @@ set row_min_width 14
 
 # POWER GRID
 # M1 and M2 rails with M5 and M6 straps in the bands and the spine, M7 straps over the banks to
-# their M6 pins, and M8 and M9 straps for the supply above everything.
+# their M6 pins, and M8 and M9 straps for the supply above everything. The M8 and M9 straps are
+# at the layers' widest (2.0 um; 4.0 um stops the grid with PDN-0107) and 10.08 um apart, since
+# at 1.6 um every 20.16 um the eight banks' 68 mA each dropped 2.87% on VDD at the top alone
+# (runs/top_upper_straps.rst).
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.08}
 set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.08}
 set m7_strap {width 0.544 spacing 0.192 pitch 8.64 offset 2.16}
-set m8_strap {width 1.6 spacing 1.0 pitch 20.16 offset 4.32}
-set m9_strap {width 1.6 spacing 1.0 pitch 20.16 offset 4.32}
+set m8_strap {width 2.0 spacing 1.0 pitch 10.08 offset 4.32}
+set m9_strap {width 2.0 spacing 1.0 pitch 10.08 offset 4.32}
 set grid_pin_layer M9
 
 # ROUTING LAYERS
@@ -106,9 +109,11 @@ set clock_trunk_step 110
 # On the global routes the top repairs setup alone. repair_design there buffered 17,000 nets
 # into or over the banks for sharper edges, and hold repair padded the 1,152 SM inputs once
 # more, and together they took the south band from 5,092 gcell edges over their adjusted
-# capacity to 11,008. Hold is repaired after the tree and on the extracted routes. A route with
-# overflow is taken on to detailed routing, so that its markers and slack can be read.
-set groute_repairs {setup}
+# capacity to 11,008. Hold is repaired after the tree; on the global routes only ends with the
+# setup slack for it get a fast buffer (pad), since the bank's walk outputs into the spine's
+# walk registers missed hold by up to 20 ps there and after routing. A route with overflow is
+# taken on to detailed routing, so that its markers and slack can be read.
+set groute_repairs {setup pad}
 set route_congestion -allow_congestion
 
 # UPPER LAYERS
