@@ -132,11 +132,11 @@ the run or check that covers it has passed.
      - 0.5% in the bank and 2.5% at the top, per rail. Sources are pad-sized
        regions on the M9 straps, with bumps over the way blocks.
      - sign-off ir at both levels and the project's sum of the two per rail
-     - open: with each bank at its own 47.46 mW the top reads 2.87% and
-       2.50% on 16 um bumps every 40.32 um a rail, and the sum at the banks'
-       pins is 3.33% and 2.85% (run top_whole); M8 and M9 straps twice as
-       dense read 1.80% and 1.51%, summed 2.26% and 1.94% (run
-       top_upper_straps), and are the next grid
+     - pass: with each bank at its own 47.46 mW, 16 um bumps every 40.32 um
+       a rail and M8 and M9 straps of 2.0 um every 10.08 um, the top reads
+       1.80% and 1.52% and the sum at the banks' pins 2.26% and 1.94% (run
+       top_whole2 at 19811f7 and make ir-sum); the earlier straps of 1.6 um
+       every 20.16 um read 2.87% and 2.50% (run top_whole)
    * - R12
      - The SM registers sit near the south clock pin and the AXI registers
        450 um north. Balanced at SS by buffers, the wire share does not

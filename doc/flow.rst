@@ -142,7 +142,7 @@ Power grid
      - straps 0.544 um, pair pitch 8.64 um, over the banks onto their M6 pins
    * - M8, M9
      -
-     - straps 1.6 um, pair pitch 20.16 um, so that a bump pad lands on one strap of its rail
+     - straps 2.0 um (the widest the grid takes), pair pitch 10.08 um, so that a bump pad lands on one strap of its rail
 
 The SRAMs' supply pins run on M4 across the macro and are joined to the M5
 straps that pass over it. In the bank the straps take 7% of the M5 tracks and
@@ -152,10 +152,13 @@ given. Vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and
 between M8 and M9 of 0.114 um, to meet the via spacing rules.
 
 The top is fed at its bumps: 16 um pads on the M9 straps, one rail's pads on
-every other strap of that rail and every 40.32 um up the die, the other
-rail's half a step away in both directions. A pitch of 60.48 um per rail left
-3.4% of drop on VDD and 4.4% on VSS at the SM request registers, against the
-2.5% that the top is given. Each pad touches its strap at five
+every fourth strap of that rail, 40.32 um apart, and every 40.32 um up the
+die, the other rail's half a step away in both directions. A pitch of
+60.48 um per rail left 3.4% of drop on VDD and 4.4% on VSS at the SM request
+registers, against the 2.5% that the top is given. With every bank drawing
+the 47.46 mW of its own run, straps of 1.6 um at a pair pitch of 20.16 um
+left 2.87% on VDD at a bank's supply pins (run top_whole); at 2.0 um and
+10.08 um the drop is 1.80% and 1.52% (run top_whole2). Each pad touches its strap at five
 points over 16 um. ``scripts/bump_sources.py`` writes them for sign-off's IR
 drop.
 
@@ -380,9 +383,13 @@ Routing
 
 The bank routes signals on M2 to M6 with its supply pins on M6, the top on M2
 to M7 with M8 and M9 for supply straps. Clock nets use M4 and up. Each level
-is globally routed first and repaired on the global routes (electrical
-limits, setup, hold), and a few port pins that hold repair leaves get one fast
-buffer each where setup allows (``flow/hold.tcl``). The global route is judged
+is globally routed first and repaired on the global routes. The bank repairs
+electrical limits, setup and hold there, and a few port pins that hold repair
+leaves get one fast buffer each where setup allows (``flow/hold.tcl``). The
+top repairs setup, and then gives that fast buffer alone to every end that
+misses hold and has the setup slack for it, since full hold repair padded
+the 1,152 SM inputs and overfilled the south band; that took the routed
+top's hold from -19.8 ps to -8.3 ps (``runs/top_grid_hold_pad.rst``). The global route is judged
 before detailed routing: the bank ended without overflow (its tightest gcells
 at 100%), at -6.2 ps of setup before repair and +1.9 ps after it. The spine of the top is measured by ``scripts/congestion_map.tcl`` from
 the global route guides.

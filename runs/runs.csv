@@ -50,3 +50,9 @@ top_whole,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,whole sign-off at 68570e2
 bank_signoff_run5,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off at e55ccc3: SIGNOFF PASS, 27 checks
 top_rtl_checks,tarpon_tlb,signoff,-,-,-,-,-,-,design bench coverage gatesim mutants at e55ccc3: all pass; gatesim 24 of 24
 top_upper_straps,tarpon_tlb,signoff,-130.5,-111004,-19.8,0,0,-,M8 and M9 straps 2.0 um every 10.08 um: IR 1.80% and 1.51% with bank power; summed 2.26% and 1.94%; not yet in the flow (no DRC or routing check)
+top_grid,tarpon_tlb,final,-130.5,-111004,-19.8,0,0,-,M8 and M9 straps 2.0 um every 10.08 um in the flow; hold -19.8 ps into the spine's walk registers
+top_hold_pad,tarpon_tlb,final,-131.3,-110859,-8.3,0,0,-,hold padding on the global routes (422 buffers where setup carries them); committed 19811f7; flat timing into the banks +6.5 ps
+top_useful_skew,tarpon_tlb,groute,-157.6,-83258,-28.2,-,-,-,tree with -useful_skew 40 and -max_skew 80: nothing gained by skew on purpose; not taken
+top_response_ring,tarpon_tlb,groute,-261.8,-141462,-,-,-,-,response entries in a ring of three (ready loads 37 registers); outputs -261.8 ps and ready paths -133.8 ps; not taken
+top_ready_pin,tarpon_tlb,groute,-239.4,-75619,-45.9,-,-,-,sm_rsp_ready in the middle of its pin group and the ready toggles in the response strip; ready paths -146.3 ps; not taken
+top_whole2,tarpon_tlb,signoff,-129.0,-101800,-14.6,0,0,-,whole sign-off at 19811f7: SIGNOFF FAIL; 26 pass; ir passes at 1.80% and 1.52% but its pending row was stale; slack and electrical open; summed IR 2.26%

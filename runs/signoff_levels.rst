@@ -209,3 +209,70 @@ On the flow's final netlists and parasitics of 0734f74, one corner a session:
    shift  SS        491.2    -10.1     3215.3      102.7     3286.9      -10.1
    shift  FF        613.5     -4.6     3550.7       39.4     3583.3        0.3
    FAIL flat timing: negative slack
+
+Top, whole run on the denser grid (top_whole2)
+----------------------------------------------
+
+``signoff run signoff/tarpon_tlb.toml -j 8 --record`` at 19811f7 (M8 and M9
+straps 2.0 um every 10.08 um, hold padding on the global routes; the bank
+as in ``bank_signoff_run5``, byte for byte), in 2 hours 20 minutes. The run
+ends SIGNOFF FAIL: 26 checks pass, slack and electrical stay open under
+their pending rows, and ir fails only because its pending row
+``tarpon_tlb:ir`` had nothing left to cover:
+
+::
+
+   FAIL  ir           2 of 3 items passed, 5576 s
+           pass drop/VDD: 1.7976 % (at most 2.5), 12.6 mV at u_bank[2] (66.96, 289.824)
+           pass drop/VSS: 1.5226 % (at most 2.5), 10.7 mV at clkbuf_leaf_19__025083_ (104.652, 11.88)
+           fail pending/*: nothing fails under the pending row tarpon_tlb:ir: remove the row
+   OPEN  slack        28 of 36 items passed, 2508 s
+           fail setup/func/SS: -0.12899 ns (at least 0), sm_rsp_ready to u_merge.output_response_q[133]$_DFFE_PP_/D;
+                2138 of 51403 endpoints miss, by 101.8 ns in all
+           fail hold/func/SS: -0.007163 ns (at least 0), u_bank[5]/wk_ctx[5] to u_spine.g_walk[5].u_walk.q[13]$_DFF_P_/D;
+                11 of 51397 endpoints miss
+           fail hold/func/FF: -0.014615 ns (at least 0), u_spine.g_walk[1].u_walk.q[36]$_DFF_P_/QN to
+                u_walker.g_buffer[1].u_buffer.entry[36]$_DFFE_PP_/D; 109 of 51397 endpoints miss
+   OPEN  electrical   7 of 13 items passed, 2506 s
+           fail slew/func/SS: 16 pins over; worst u_coalescer.u_stage_1.q[836]$_DFF_P_/D 0.5319 ns (at most 0.32)
+   PASS  gatesim      24 of 24 items passed, 324 s
+   PASS  lvs          7 of 7 items passed, 1887 s
+   PASS  grid         7 of 7 items passed, 2064 s
+   PASS  drc          3 of 3 items passed, 2251 s
+   PASS  clocks       16 of 16 items passed, 7830 s
+   PASS  routing      6 of 6 items passed, 8381 s
+
+The other passing checks are lock, size, structure, design, bench, equiv,
+placement, coverage (99.80% of lines, 99.38% of branches), rtl, crossings,
+power (465.9 mW at TT), mutants (90%, 85%), parasitics, corners,
+exceptions, constrained, sdc, macros, levels and goals. Port registers
+stand within 23.3 ps of the mean clock arrival at SS (limit 37.0 ps).
+
+Against ``top_whole``: setup -125.9 to -129.0 ps at SS, with 2,138 failing
+endpoints against 2,196; hold -8.1 to -7.2 ps at SS but -6.7 to -14.6 ps at
+FF, where the spine's walk registers now miss into the walker's buffer
+entries, paths that the padding on the global routes did not reach; slew
+30 to 16 pins; static drop 2.87% and 2.50% to 1.80% and 1.52%.
+
+The row ``tarpon_tlb:ir`` was removed from ``signoff/pending`` after the
+run. The drop summed at the banks' pins (``make ir-sum`` on this run and
+``bank_signoff_run5``) now passes, and its row ``ir_sum`` went too:
+
+::
+
+   top  VDD  1.798 % at u_bank\[2\] (66.9600, 289.8240) (build/signoff/tarpon_tlb)
+   top  VSS  1.509 % at u_bank\[5\] (265.6800, 429.8400) (build/signoff/tarpon_tlb)
+   PASS VDD  0.461 % + 1.798 % = 2.258 % (at most 3)
+   PASS VSS  0.431 % + 1.509 % = 1.940 % (at most 3)
+
+Flat timing on the flow's final netlists and parasitics of 19811f7
+(``make flat-timing``):
+
+::
+
+   mode   corner    setup     hold  into_bank  into_bank  from_bank  from_bank
+   func   SS       -124.7     -8.3        6.5      103.6       20.3       -8.3
+   func   FF         17.8     -5.3      318.8       50.2      307.1       -5.1
+   shift  SS        484.8     -8.3     3265.8      103.6     3279.6       -8.3
+   shift  FF        608.8     -5.3     3578.0       50.2     3566.4       -5.1
+   FAIL flat timing: negative slack

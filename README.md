@@ -12,15 +12,16 @@ invalidations over APB.
 ![Routed top, four bank pairs along the spine](doc/layout_top.png)
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
-times, flow of commit 0734f74 on the RTL of 782e5cb. **The design is not
-signed off.** The bank `tlb_bank` is signed off: its whole sign-off run gives
-SIGNOFF PASS with 27 checks passing (run `bank_signoff_run5`, commit
-e55ccc3). The top's whole sign-off run ends SIGNOFF FAIL (run `top_whole`,
-commit 68570e2): 25 checks pass, among them DRC, LVS, routing, equivalence
-and the RTL match, but it misses setup by 125.9 ps and hold by 8.1 ps at
-SS, 30 pins break the slew limit, and its IR drop is 2.87% against 2.5%.
-Its gate-level runs failed on RTL checks that started before reset, which
-e55ccc3 fixes (they pass in run `top_rtl_checks`).
+times, flow of commit 19811f7 on the RTL of 782e5cb (checks' start from
+e55ccc3). **The design is not signed off.** The bank `tlb_bank` is signed
+off: its whole sign-off run gives SIGNOFF PASS with 27 checks passing (run
+`bank_signoff_run5`, commit e55ccc3; its layout is unchanged since). The
+top's whole sign-off run ends SIGNOFF FAIL (run `top_whole2`, commit
+19811f7): 26 checks pass, among them DRC, LVS, routing, gate-level runs,
+equivalence and the RTL match, and the static IR drop (1.80% against 2.5%);
+it misses setup by 129.0 ps and hold by 14.6 ps, 16 pins break the slew
+limit, and the ir check failed only on a pending row that had nothing left
+to cover, removed after the run.
 
 ## Targets and results
 
@@ -35,10 +36,10 @@ named) or from the project's own scripts, on the commit given.
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
 | Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `bank_signoff_run5` |
-| Coverage, top | 90% of lines and branches | 99.80% lines, 99.38% branches | run `top_rtl_checks` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.38% branches | `top_whole2` |
 | Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `bank_signoff_run5` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | signoff `--only design,bench,coverage,gatesim,mutants` at e55ccc3 (run `top_rtl_checks`) |
-| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | run `top_rtl_checks`; 0 of 24 in `top_whole` at 68570e2, before the fix |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | `top_whole2` |
+| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | top whole sign-off, run `top_whole2` at 19811f7 |
 | Bank setup slack, SS, extracted, 5% OCV | at least 0 | +3.6 ps (estimate, SRAM typical view) | bank whole sign-off, run `bank_signoff_run5` at e55ccc3 |
 | Bank hold slack, FF | at least 0 | +1.4 ps | same run |
 | Bank utilization | 62% | 62.6% | same run |
@@ -46,19 +47,19 @@ named) or from the project's own scripts, on the commit given.
 | Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 32,000 | 37,494 | same run |
 | Top cells at synthesis | planned 35,000 | 77,600 | synthesis at 782e5cb |
-| Top routing | no marker, no open or short | passes | top whole sign-off, run `top_whole` at 68570e2 (layout of 0734f74) |
-| Top setup slack, SS | at least 0 | -125.9 ps (2,196 endpoints) | `top_whole` |
-| Top hold slack | at least 0 | -8.1 ps at SS, -6.7 ps at FF | same run |
-| Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
-| Top slew limit, SS | 320 ps | 30 pins over, worst 531 ps | same run |
-| Top power, workload at TT | none | 467.5 mW, each bank at the 47.46 mW of its own run | same run |
-| Top equivalence and RTL match (sign-off, scan held off) | pass | pass, 6 of 6 items each | `top_whole` |
-| Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 2.87% VDD, 2.50% VSS | `top_whole` (an earlier `--only power,ir` run read 1.78% and 2.49% with no bank current) |
-| Summed IR drop at the banks' pins, both levels | at most 3% | 3.33% VDD, 2.85% VSS | `make ir-sum` on `bank_signoff_run5` and `top_whole` |
-| SM port registers from the mean clock arrival | within 30 ps | 22.3 ps SS, 13.7 ps FF | flow final report at 0734f74 |
-| Flat timing across both levels | closes in every mode | func setup -126.4 ps, hold -10.1 ps at SS; shift setup passes | `make flat-timing` at 0734f74 |
-| Scan shift through every chain, routed netlists | passes | 33 chains at the top, 4 in the bank, all pass | `make scan-shift` at 0734f74 |
-| No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | `make unknown-start` at 0734f74 |
+| Top routing | no marker, no open or short | passes | top whole sign-off, run `top_whole2` at 19811f7 |
+| Top setup slack, SS | at least 0 | -129.0 ps (2,138 endpoints), -32.6 ps at TT | `top_whole2` |
+| Top hold slack | at least 0 | -7.2 ps at SS, -14.6 ps at FF | same run |
+| Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | `top_whole2` |
+| Top slew limit, SS | 320 ps | 16 pins over, worst 532 ps | same run |
+| Top power, workload at TT | none | 465.9 mW, each bank at the 47.46 mW of its own run | same run |
+| Top equivalence and RTL match (sign-off, scan held off) | pass | pass, 6 of 6 items each | `top_whole2` |
+| Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.80% VDD, 1.52% VSS | `top_whole2` (2.87% and 2.50% in `top_whole` on the sparser M8 and M9 straps) |
+| Summed IR drop at the banks' pins, both levels | at most 3% | 2.26% VDD, 1.94% VSS | `make ir-sum` on `bank_signoff_run5` and `top_whole2` |
+| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 23.3 ps at SS | `top_whole2` clocks check |
+| Flat timing across both levels | closes in every mode | func setup -124.7 ps, hold -8.3 ps at SS; into the banks +6.5 ps; shift setup passes | `make flat-timing` at 19811f7 |
+| Scan shift through every chain, routed netlists | passes | 33 chains at the top, 4 in the bank, all pass | `make scan-shift` at 19811f7 |
+| No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | `make unknown-start` at 19811f7 |
 | Bank routed netlist equal to RTL | proved | proved | `tools/equiv.sh` in CI |
 | Top routed netlist equal to RTL | proved | no answer after 1,084 s | `tools/equiv.sh tarpon_tlb` at dc64361 |
 
@@ -82,29 +83,28 @@ failing test. The routed outlines are:
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Top setup misses by 125.9 ps at SS. The SM ports have 260 ps of the cycle,
-  and 5% OCV on a 606 ps clock latency takes about 60 ps of it: sm_rsp_ready
-  must select 585 register inputs, and the coalescer's stage 0 and the SM
-  inputs follow. Two repair rounds on the routed top mended hold but cost 37
-  and 64 ps of setup, so the flow keeps the unrepaired route. Small clock
-  gates on the response registers did not help
-  (`runs/top_response_gates.rst`). The top's latency, set by the bank's
-  insertion delay and the trunk to the root, is the lever left.
-- Top hold misses by 8.1 ps, and 30 pins break the slew limit (design repair
-  on the global routes overfilled the south band).
-- The top's IR drop is 2.87% on VDD and 2.50% on VSS against its 2.5% share,
-  and the drop summed at the banks' pins is 3.33% on VDD against 3%, now that
-  the power check counts each bank at its own run's 47.46 mW. A trial with
-  M8 and M9 straps twice as dense read 1.80% and 1.51%, and 2.26% summed
-  (`runs/top_upper_straps.rst`); that grid is not yet in the flow.
+- Top setup misses by 129.0 ps at SS. The SM ports have 260 ps of the
+  cycle, and the 5% derates on a 600 ps clock latency take about 60 ps of
+  it: sm_rsp_ready must select 585 register inputs, and the coalescer's
+  stage 0 and the SM request inputs follow. Small clock gates on the
+  response registers, a ring of three response entries that leaves the
+  input 37 loads, the ready pin moved within its group, and useful skew in
+  the tree did not help (`runs/top_response_gates.rst`,
+  `runs/top_response_ring.rst`, `runs/top_grid_hold_pad.rst`). The top's
+  latency, set by the bank's insertion delay and the trunk to the root, is
+  the lever left.
+- Top hold misses by 7.2 ps at SS and 14.6 ps at FF (the spine's walk
+  registers into the walker's buffers), after hold padding on the global
+  routes, and 16 pins break the slew limit (design repair on the global
+  routes overfilled the south band; larger drivers on the routed top did
+  not bring them under it).
 - The project's own equivalence run on the top (`tools/equiv.sh tarpon_tlb`)
   ends without an answer; the sign-off command's equivalence and RTL checks
   pass on the top.
 - Flat timing misses as the top does.
-- The top's whole run (`top_whole`) is of 68570e2. Its gatesim failure is
-  fixed at e55ccc3, whose RTL checks pass in `top_rtl_checks`, but no whole
-  top run was made on e55ccc3. Both levels' netlists and layouts are the same
-  at the two commits.
+- The whole run `top_whole2` failed its ir check on the stale pending row
+  `tarpon_tlb:ir`; the row is gone, and `signoff run --only power,ir` on
+  the same layout (run `top_ir2`) is the check of that.
 
 ## Use
 
