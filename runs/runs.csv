@@ -56,3 +56,4 @@ top_useful_skew,tarpon_tlb,groute,-157.6,-83258,-28.2,-,-,-,tree with -useful_sk
 top_response_ring,tarpon_tlb,groute,-261.8,-141462,-,-,-,-,response entries in a ring of three (ready loads 37 registers); outputs -261.8 ps and ready paths -133.8 ps; not taken
 top_ready_pin,tarpon_tlb,groute,-239.4,-75619,-45.9,-,-,-,sm_rsp_ready in the middle of its pin group and the ready toggles in the response strip; ready paths -146.3 ps; not taken
 top_whole2,tarpon_tlb,signoff,-129.0,-101800,-14.6,0,0,-,whole sign-off at 19811f7: SIGNOFF FAIL; 26 pass; ir passes at 1.80% and 1.52% but its pending row was stale; slack and electrical open; summed IR 2.26%
+top_ir2,tarpon_tlb,signoff,-,-,-,-,-,-,--only power,ir at 19811f7 with the ir row removed: both pass; 1.80% VDD and 1.52% VSS

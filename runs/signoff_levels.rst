@@ -255,7 +255,16 @@ entries, paths that the padding on the global routes did not reach; slew
 30 to 16 pins; static drop 2.87% and 2.50% to 1.80% and 1.52%.
 
 The row ``tarpon_tlb:ir`` was removed from ``signoff/pending`` after the
-run. The drop summed at the banks' pins (``make ir-sum`` on this run and
+run, and ``signoff run signoff/tarpon_tlb.toml --only power,ir -j 8`` on the
+same commit and layout (run ``top_ir2``, 16 minutes) then passes both:
+
+::
+
+   PASS  power        4 of 4 items passed, 396 s
+   PASS  ir           2 of 2 items passed, 967 s
+   SIGNOFF PARTIAL tarpon_tlb (not signed off): 2 passed; not run: ...
+
+with the same drops, 1.7976% on VDD at u_bank[2] and 1.5226% on VSS. The drop summed at the banks' pins (``make ir-sum`` on this run and
 ``bank_signoff_run5``) now passes, and its row ``ir_sum`` went too:
 
 ::

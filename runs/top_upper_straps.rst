@@ -74,3 +74,10 @@ The denser straps close the drop at both levels and are the next grid. They
 are not in the flow yet: the whole run's figures belong to the present
 layout, and the new one has had no DRC, grid or routing check. They go in
 with the next layout change, which the top's timing needs anyway.
+
+Afterwards
+----------
+
+The grid went into the flow at 19811f7. The whole run on that commit
+(``top_whole2``, ``runs/signoff_levels.rst``) passed DRC, LVS, grid and
+routing on it and read 1.80% and 1.52%, 2.26% and 1.94% summed.

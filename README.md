@@ -103,8 +103,9 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   pass on the top.
 - Flat timing misses as the top does.
 - The whole run `top_whole2` failed its ir check on the stale pending row
-  `tarpon_tlb:ir`; the row is gone, and `signoff run --only power,ir` on
-  the same layout (run `top_ir2`) is the check of that.
+  `tarpon_tlb:ir`; with the row removed, `signoff run --only power,ir` on
+  the same commit and layout passes both checks (run `top_ir2`). No whole
+  top run has been made since the row went.
 
 ## Use
 
