@@ -57,3 +57,4 @@ top_response_ring,tarpon_tlb,groute,-261.8,-141462,-,-,-,-,response entries in a
 top_ready_pin,tarpon_tlb,groute,-239.4,-75619,-45.9,-,-,-,sm_rsp_ready in the middle of its pin group and the ready toggles in the response strip; ready paths -146.3 ps; not taken
 top_whole2,tarpon_tlb,signoff,-129.0,-101800,-14.6,0,0,-,whole sign-off at 19811f7: SIGNOFF FAIL; 26 pass; ir passes at 1.80% and 1.52% but its pending row was stale; slack and electrical open; summed IR 2.26%
 top_ir2,tarpon_tlb,signoff,-,-,-,-,-,-,--only power,ir at 19811f7 with the ir row removed: both pass; 1.80% VDD and 1.52% VSS
+bank_tree_slew60,tlb_bank,cts,1.1,-,6.1,-,-,-,tree aimed at 60 ps slew: latency 232.6-250.7 ps against 274.8-282.3 ps; not taken

@@ -137,6 +137,16 @@ when the trial was stopped. Not taken: the slew misses need buffers on the
 long coalescer wires, not larger drivers, and the round left markers as the
 earlier repair rounds had.
 
+Also read: the bank's tree
+--------------------------
+
+The bank's tree, aimed at 45 ps of slew at its registers, has 7 to 8
+levels and 274.8 to 282.3 ps of latency at SS. An experimental copy of
+5ea1538 with the aim at 60 ps (the typical-corner limit) built 5 to 7
+levels and 232.6 to 250.7 ps, placement and tree only. The 5% derates would
+then take about 2 ps less on each side of a port path: the latency is not
+where the 129 ps go.
+
 Decision
 --------
 

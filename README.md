@@ -90,9 +90,11 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   response registers, a ring of three response entries that leaves the
   input 37 loads, the ready pin moved within its group, and useful skew in
   the tree did not help (`runs/top_response_gates.rst`,
-  `runs/top_response_ring.rst`, `runs/top_grid_hold_pad.rst`). The top's
-  latency, set by the bank's insertion delay and the trunk to the root, is
-  the lever left.
+  `runs/top_response_ring.rst`, `runs/top_grid_hold_pad.rst`). A shorter
+  clock latency returns only 5% of what it saves on each side of a port
+  path (a bank tree aimed at a 60 ps slew came out 35 ps shorter), so the
+  data paths themselves need the larger change: the input's fan-out, the
+  request inputs' hold buffers and the coalescer's stage 0.
 - Top hold misses by 7.2 ps at SS and 14.6 ps at FF (the spine's walk
   registers into the walker's buffers), after hold padding on the global
   routes, and 16 pins break the slew limit (design repair on the global
