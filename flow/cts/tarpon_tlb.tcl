@@ -38,4 +38,5 @@ set_dont_touch [lmap buffer $trunk { get_cells [$buffer getName] }]
 # The tree builder keeps the trunk, which is held by dont_touch, and balances the banks' clock
 # pins early by the insertion delay that their timing view gives.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_sink_slew -max_skew $clock_skew_limit
+  -max_slew $clock_sink_slew -max_skew $clock_skew_limit \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter

@@ -57,14 +57,17 @@ set scan_twins {
 }
 
 # CLOCK TREE
-# LVT buffers only, so the tree's delay tracks the register Vt across corners. The tree is
-# built at the slow corner to 45 ps at the register pins, which keeps the typical corner well
-# inside sign-off's 60 ps.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set clock_sink_slew 45
+# SLVT buffers in clusters of up to 40 sinks within 50 um: the stock LVT tree at a 45 ps aim
+# had seven levels and 271 ps of insertion at the slow corner in the bank, this one five and
+# 182 ps. The aim of 55 ps at the slow corner leaves the typical corner near 48 ps, inside
+# sign-off's 60 ps.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set clock_sink_slew 55
 set clock_skew_limit 25
+set clock_cluster_size 40
+set clock_cluster_diameter 50
 set clock_wire_layer M5
 
 # REPAIR MARGINS

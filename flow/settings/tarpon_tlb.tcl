@@ -102,7 +102,7 @@ set scan_band 4.32
 
 # CLOCK TRUNK
 # Repeaters up the middle of the spine from the clk pin to the root at mid-height.
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_step 110
 
 # ROUTING
