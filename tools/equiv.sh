@@ -3,10 +3,34 @@
 set -euo pipefail
 level=$1 netlist=$2
 shift 2
-work=build/equiv/$level
+stages=$(dirname "$netlist")/stages
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# WORK FOLDER
+# The checker refuses a path through a symbolic link, and build/ may be one.
+work_root=${EQUIV_WORK:-build/equiv}
+mkdir -p "$work_root"
+work=$(realpath "$work_root")/$level
 rm -rf "$work"
 mkdir -p "$work/in"
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# CANDIDATE AND STAGES
+# Taken first, so that a layout run that rewrites them meanwhile can't mix two builds.
+# The reference loses scan_out and the candidate holds scan_en at 0, since scan is not in the
+# RTL's function.
+python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header = re.sub(r"\s*scan_out,", "", text[:header_end])
+header = re.sub(r",\s*scan_out\s*$", "", header)
+body = re.sub(r"output (\[\d+:0\] )?scan_out;", lambda m: "wire " + (m.group(1) or "") + "scan_out;", text[header_end:], count=1)
+# The chains pass through the banks, whose scan inputs the RTL ties low; in function mode a
+# bank does not read them, as its own check proves, so the copy ties them low as well.
+body = re.sub(r"\.scan_in\(\{[^}]*\}\)", ".scan_in(4'b0000)", body)
+open(sys.argv[2], "w").write(header + body)
+PY
+cp -r "$stages" "$work/in/stages"
 
 # LIBRARIES
 # Every flavour that the netlist uses, unpacked, with the SRAMs as boxes.
@@ -23,26 +47,19 @@ for group in AO INVBUF OA SEQ SIMPLE; do
   done
 done
 
-# REFERENCE AND CANDIDATE
-# Scan ports are not in the RTL's function: the reference loses scan_out and the candidate
-# holds scan_en at 0.
+# REFERENCE
 lib_options=()
 for lib in "${libs[@]}"; do lib_options+=(--lib "$work/$lib"); done
 gatesyn ref --top "$level" "${lib_options[@]}" --blackbox fakeram_256x64 --blackbox fakeram7_128x64 --blackbox tlb_bank --remove-port scan_out \
-  -o "$work/in/reference.v" --findings "$work/in/findings.txt" "$@" tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv > "$work/ref.log" 2>&1
-python3 - "$netlist" "$work/in/netlist.v" <<'PY'
-import re, sys
-text = open(sys.argv[1]).read()
-header_end = text.index(");")
-header = re.sub(r"\s*scan_out,", "", text[:header_end])
-header = re.sub(r",\s*scan_out\s*$", "", header)
-body = re.sub(r"output (\[\d+:0\] )?scan_out;", lambda m: "wire " + (m.group(1) or "") + "scan_out;", text[header_end:], count=1)
-# The chains pass through the banks, whose scan inputs the RTL ties low; in function mode a
-# bank does not read them, as its own check proves, so the copy ties them low as well.
-body = re.sub(r"\.scan_in\(\{[^}]*\}\)", ".scan_in(4'b0000)", body)
-open(sys.argv[2], "w").write(header + body)
-PY
-cp -r "build/flow/$level/stages" "$work/in/stages"
+  -o "$work/in/reference.v" --findings "$work/in/findings.txt" "$@" tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv > "$work/ref.log" 2>&1 \
+  || { tail -5 "$work/ref.log"; exit 1; }
+
+# The stages instantiate the banks and SRAMs without defining them. The checker drops the
+# whole ladder when one stage can't be read, and without it the top found no relation between
+# its registers in 1,084 s, so every stage gets the box modules.
+for stage in "$work"/in/stages/*.v; do
+  cat "$work/in/reference.v.boxes" >> "$stage"
+done
 
 # JOB
 lib_list=$(printf "'%s', " "${libs[@]}")
@@ -70,7 +87,16 @@ control_rule: off
 hints: ['in/stages']
 ${reset}
 report_json: report.json
-budget_wall_s: 1500
+threads: 4
+budget_wall_s: 600
 JOB
+
+# PROOF
+# Exit 0 alone is a pass; an undecided run (2) fails like a difference (1).
 cd "$work"
-eqcheck --config job.yaml > equiv.log 2>&1
+start=$(date +%s)
+status=0
+eqcheck --config job.yaml > equiv.log 2>&1 || status=$?
+grep -h "Found difference for\|Verdict:" equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || tail -5 equiv.log
+echo "$level equivalence exit $status after $(( $(date +%s) - start )) s"
+exit $status
