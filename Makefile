@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/hooks.mk
+include tools/equiv.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -196,30 +197,6 @@ place: tlb_bank-place tarpon_tlb-place
 route: tlb_bank-gds tarpon_tlb-gds
 bank-abstract: $(BANK)/tlb_bank.lef $(BANK)/tlb_bank_SS.lib $(BANK)/tlb_bank_TT.lib $(BANK)/tlb_bank_FF.lib
 
-# HAND-OFF VIEWS
-# Each routed level's GDS, LEF, Liberty at three corners, netlist, parasitics and constraints.
-VIEWS := build/views
-define view_rules
-$(VIEWS)/$(1)/%: $(FLOW)/$(1)/%
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(VIEWS)/$(1)/$(1).gds: $(FLOW)/$(1)/9_final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(VIEWS)/$(1)/$(1).v: $(FLOW)/$(1)/9_final.odb
-	@mkdir -p $$(@D)
-	cp $(FLOW)/$(1)/9_final.v $$@
-$(VIEWS)/$(1)/$(1).spef: $(FLOW)/$(1)/9_final.odb
-	@mkdir -p $$(@D)
-	cp $(FLOW)/$(1)/9_final.spef $$@
-$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-VIEW_FILES += $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
-endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
-views: $(VIEW_FILES)
-
 # LAYOUT CHECKS
 # The project's own checks of the placed levels against the specification's targets. Every
 # check runs, and make fails if any of them failed.
@@ -290,6 +267,8 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 
 include scripts/unknown_start.mk
 include scripts/levels.mk
+include scripts/release.mk
+include scripts/views.mk
 
 # BUMPS
 # The top's supply feed points for sign-off's IR drop, from its bump plan.

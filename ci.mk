@@ -41,4 +41,5 @@ ci-layout:
 	$(call ci_step,early,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) early)
 	$(call ci_step,scan_shift,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) scan-shift)
 	$(call ci_step,unknown_start,$(MAKE) --no-print-directory unknown-start)
-	$(call ci_step,bank_equivalence,tools/equiv.sh tlb_bank $(BANK)/9_final.v $(SOURCES_tlb_bank))
+	$(call ci_step,bank_equivalence,$(MAKE) --no-print-directory equivalence-tlb_bank)
+	$(call ci_step,top_equivalence,$(MAKE) --no-print-directory equivalence-tarpon_tlb)

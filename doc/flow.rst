@@ -420,8 +420,18 @@ apply.
 The bank's abstract is written from the routed bank with its extracted
 parasitics: the LEF with the pin order that the top owns, and one Liberty
 file a corner, each in a session of its own, from the functional SDC without
-the port driver. ``make views`` copies GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF and both SDC files of each level to ``build/views/LEVEL/``.
+the port driver. The top's abstract is written the same way, for the hand-off
+alone.
+
+``make views`` (``scripts/views.mk``) copies GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF and both SDC files of each level to ``build/views/LEVEL/``,
+with a ``README.txt`` that lists them. The Liberty copies note in their header
+that arcs through the SRAMs rest on the typical-only view, while the originals,
+which the top reads, stay as written. ``scripts/check_views.tcl`` then holds
+each LEF and Liberty copy to the routed database: pins, shapes, size and
+obstructions of the LEF, and ports, arcs of the function mode and corner order
+of the Liberty files. Make fails on any FAIL line. The checks are listed in
+*Tarpon-TLB integration notes*, section "Hand-off views".
 
 Routed results
 --------------
@@ -455,6 +465,90 @@ The bank's flow figures are from its final report; sign-off's are from its own
 extraction. Paths through the SRAMs rest on their typical-only view and are
 estimates. The top does not close: see the run records. Every miss stands in
 ``signoff/pending``.
+
+Sign-off target
+---------------
+
+``make signoff`` (``scripts/release.mk``) is the run that decides whether the
+design is signed off. It builds both levels to GDS with ``make route``, ECO
+rounds included, then runs the sign-off command whole on the bank and then on
+the top, each into its own folder under ``build/signoff_all`` with
+``RELEASE_CORES`` cores (4 unless set). The project's own checks follow. Every
+item runs even when an earlier one failed, but nothing runs once the layouts
+have failed to build. The later items are called with every layout stage held
+as built, so they judge the layouts that were signed off and never start a
+stage again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What runs
+     - Passes when
+   * - ``layouts``
+     - ``make route``
+     - both GDS files are written
+   * - ``signoff_tlb_bank``, ``signoff_tarpon_tlb``
+     - ``signoff run``, whole
+     - the verdict is SIGNOFF PASS (OPEN fails here)
+   * - ``flat_timing``
+     - ``make flat-timing`` on the sign-off runs' netlists and parasitics
+     - no slack is negative in the four sessions
+   * - ``ir_sum``
+     - ``make ir-sum`` on both sign-off runs
+     - each rail's sum is at most 3%
+   * - ``scan_shift``
+     - ``make scan-shift``
+     - every chain of both levels shifts clean
+   * - ``unknown_start``
+     - ``make unknown-start``
+     - all four runs pass
+   * - ``layout_checks``
+     - ``make checks`` on the placed levels
+     - every check passes
+   * - ``equivalence_tlb_bank``, ``equivalence_tarpon_tlb``
+     - ``make equivalence-LEVEL``
+     - the proof ends with exit 0
+   * - ``bank_utilization``
+     - ``scripts/utilization.tcl`` on the routed bank
+     - 60 to 64%
+   * - ``slvt_share``
+     - ``scripts/slvt_share.tcl`` on each routed level
+     - at most 35% at each level
+   * - ``channel_widths``
+     - ``scripts/channel_widths.tcl`` on each routed level
+     - at most 12 um and empty
+   * - ``clock_levels``
+     - ``scripts/clock_levels.tcl``, flat, at SS and FF
+     - every register within 37.0 ps of the mean arrival
+
+Each item prints one line, ``PASS name: figure`` or ``FAIL name: figure``, and
+the last line counts them. An item that exits non-zero without a failing
+figure, or whose log gives none, fails with the last line of its log. ``build/signoff_all`` keeps the
+whole output (``signoff.log``), each item's log (``NAME.log``) and each item's
+own outputs. No SDC sets ``set_max_transition -clock_path``, so clock slew is
+left to the sign-off command's clocks check, and the target says so in a note
+line. It fails if such a limit appears in an SDC. ``make signoff-dry`` (or
+``RELEASE_DRY=1``) runs only the project's own items, on the layouts in
+``build/flow`` and the runs in ``build/signoff/tlb_bank`` and
+``build/signoff/tarpon_tlb``. ``RELEASE_BANK_RUN`` and ``RELEASE_TOP_RUN`` can
+name other runs.
+
+The clock item reads the arrival of ``clk`` in the function mode at every
+register and SRAM clock pin of the top and of the eight bank copies, flat,
+from the sign-off runs' netlists and parasitics. An arrival is taken midway
+between the early and the late one, so that the 5% derates cancel. The item
+reports the mean, which is the insertion delay from the ``clk`` pin, the
+spread from the earliest to the latest register and where both lie about the
+mean, and each bank copy's own insertion delay from its clock pin. The limit
+comes from the specification. Budgets count from the mean clock arrival at the
+registers, and each bank's clock pin is fed early by the bank's insertion
+delay so that the registers of both levels see the same arrival. Every path
+across a bank's edge therefore counts on its two registers being at the common
+mean, and the specification allows a port register 5% of the period from it
+(37.0 ps at 740.74 ps, the larger of that and 30 ps). We hold every register
+of both levels to that bound, so the item fails when the earliest or the
+latest register lies more than 37.0 ps from the mean at either corner.
 
 CI flow
 -------

@@ -58,3 +58,7 @@ top_ready_pin,tarpon_tlb,groute,-239.4,-75619,-45.9,-,-,-,sm_rsp_ready in the mi
 top_whole2,tarpon_tlb,signoff,-129.0,-101800,-14.6,0,0,-,whole sign-off at 19811f7: SIGNOFF FAIL; 26 pass; ir passes at 1.80% and 1.52% but its pending row was stale; slack and electrical open; summed IR 2.26%
 top_ir2,tarpon_tlb,signoff,-,-,-,-,-,-,--only power,ir at 19811f7 with the ir row removed: both pass; 1.80% VDD and 1.52% VSS
 bank_tree_slew60,tlb_bank,cts,1.1,-,6.1,-,-,-,tree aimed at 60 ps slew: latency 232.6-250.7 ps against 274.8-282.3 ps; not taken
+top_equiv_synth,tarpon_tlb,equiv,-,-,-,-,-,-,RTL against 1_synth.v with the synthesis stages readable: equivalent in 14 s
+top_equivalence,tarpon_tlb,equiv,-,-,-,-,-,-,RTL against 9_final.v with the box modules appended to the synthesis stages: equivalent in 17 s (undecided after 1084 s before)
+bank_equivalence,tlb_bank,equiv,-,-,-,-,-,-,RTL against 9_final.v with the same job: equivalent in 8 s
+top_equiv_fault,tarpon_tlb,equiv,-,-,-,-,-,-,cell _092328_ changed from AND2 to OR2 in a copy of 9_final.v: not equivalent in 36 s; first difference at bank input lk_valid[3]

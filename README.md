@@ -124,6 +124,7 @@ its version and the steps it runs.
     make flat-timing    # both levels flat, func and shift, SS and FF
     make ir-sum         # IR drop of both levels summed per rail
     make scan-shift unknown-start
+    make signoff        # every level rebuilt to GDS, signed off and checked (outside CI)
     make ci             # the test command: what CI runs
 
 `make ci` is the test command. `.ci/run` installs what it needs and calls it.
