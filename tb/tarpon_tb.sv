@@ -310,6 +310,7 @@ module tarpon_tb;
 
   // CORE MONITOR
   bit checks_on;
+  bit port_checks_on;                            // ports in reset, from the first edge of the run
   int core_fall_edges;                           // edges with rst_n low
   int core_rise_edges = 1000;                    // edges since rst_n rose
   logic [SLOTS-1:0] last_valid;
@@ -329,24 +330,29 @@ module tarpon_tb;
       if (core_rise_edges < 1000)
         core_rise_edges++;
     end
-    in_reset = core_fall_edges >= 4 || (core_rise_edges >= 1 && core_rise_edges <= 2 && checks_on);
-    ready_low = core_fall_edges >= 4 || (core_rise_edges >= 1 && core_rise_edges <= 4);
+    in_reset = core_fall_edges >= 4 || (core_rise_edges >= 1 && core_rise_edges <= 2 && (checks_on || port_checks_on));
+    // The synchronized reset ends at the second edge after rst_n rises, and the SM port stays
+    // closed for three cycles after that.
+    ready_low = core_fall_edges >= 4 || (core_rise_edges >= 1 && core_rise_edges <= 5);
     fields = {sm_rsp_warp, sm_rsp_mask, sm_rsp_ppn, sm_rsp_bitmap, sm_rsp_fault};
 
     if (trace && (core_fall_edges > 0 && core_fall_edges < 6 || core_rise_edges > 0 && core_rise_edges < 8))
       note($sformatf("reset edges fall %0d rise %0d: sm_req_ready %b sm_rsp_valid %b axi_arvalid %b", core_fall_edges,
                      core_rise_edges, sm_req_ready, sm_rsp_valid, axi_arvalid));
-    if (checks_on) begin
-      if (!in_reset && core_fall_edges == 0
-          && ($isunknown(sm_req_ready) || $isunknown(sm_rsp_valid) || $isunknown(axi_arvalid) || $isunknown(axi_rready)))
-        fail_repeated("unknown output", $sformatf("control output unknown: sm_req_ready %b sm_rsp_valid %b axi_arvalid %b axi_rready %b",
-                       sm_req_ready, sm_rsp_valid, axi_arvalid, axi_rready));
+    if (checks_on || port_checks_on) begin
       if (ready_low && sm_req_ready !== 1'b0)
         fail_repeated("sm_req_ready in reset", $sformatf("sm_req_ready high %0d edges after rst_n fell, %0d after it rose", core_fall_edges, core_rise_edges));
       if (in_reset && sm_rsp_valid !== '0)
         fail_repeated("sm_rsp_valid in reset", $sformatf("sm_rsp_valid %b during the core reset", sm_rsp_valid));
       if (core_fall_edges >= 4 && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
         fail_repeated("AXI in reset", $sformatf("axi_arvalid %b axi_rready %b during the core reset", axi_arvalid, axi_rready));
+    end
+
+    if (checks_on) begin
+      if (!in_reset && core_fall_edges == 0
+          && ($isunknown(sm_req_ready) || $isunknown(sm_rsp_valid) || $isunknown(axi_arvalid) || $isunknown(axi_rready)))
+        fail_repeated("unknown output", $sformatf("control output unknown: sm_req_ready %b sm_rsp_valid %b axi_arvalid %b axi_rready %b",
+                       sm_req_ready, sm_rsp_valid, axi_arvalid, axi_rready));
 
       // held until taken
       if (core_fall_edges < 3)
@@ -410,10 +416,10 @@ module tarpon_tb;
       apb_fall_edges = 0;
     if (trace && apb_fall_edges > 0 && apb_fall_edges < 6)
       note($sformatf("APB reset edge %0d: apb_pready %b psel %b", apb_fall_edges, apb_pready, apb_psel));
+    // The reset reaches the APB registers through two synchronizer stages.
+    if ((checks_on || port_checks_on) && apb_fall_edges >= 4 && apb_pready !== 1'b0)
+      fail_repeated("apb_pready in reset", $sformatf("apb_pready high %0d pclk edges into the APB reset", apb_fall_edges));
     if (checks_on) begin
-      // The reset reaches the APB registers through two synchronizer stages.
-      if (apb_fall_edges >= 4 && apb_pready !== 1'b0)
-        fail_repeated("apb_pready in reset", $sformatf("apb_pready high %0d pclk edges into the APB reset", apb_fall_edges));
       if (presetn && apb_psel && $isunknown(apb_pready))
         fail("apb_pready unknown");
       if (presetn && apb_psel && apb_penable && apb_pready === 1'b1 && $isunknown(apb_pslverr))
@@ -684,6 +690,43 @@ module tarpon_tb;
       cycles(8);
     endtask
 
+    // Start of the reset runs: each reset for exactly the minimum length, from whatever state
+    // the registers start in, with the ports checked from the first edge. A core reset alone
+    // must also clear the APB half of the crossing, so presetn stays high unless both resets
+    // are asked for together. An APB reset alone cannot clear the core, so it only follows.
+    static task power_on_minimum(bit together, bit apb_after);
+      port_checks_on = 1'b1;
+      rst_n = 1'b0;
+      presetn = !together;
+      // The first request is offered once the reset holds, so that sm_req_ready takes it at the
+      // first edge it is high.
+      #(RESET_NS - 4.0 * period_ns);
+      send(cluster_request(1, '{33'(random64())}));
+      #(4.0 * period_ns);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      checks_on = 1'b1;
+      if (apb_after) begin
+        cycles(8);
+        apb_reset_pulse(RESET_NS);
+      end
+      first_apb_access(apb_after ? "APB reset" : "power-on reset");
+      wait_drained("first request after the power-on reset");
+    endtask
+
+    // An APB access in the first pclk cycle after a reset may end with apb_pslverr, but never shows
+    // a base from before a core reset. Four pclk cycles later no access gets apb_pslverr.
+    static task first_apb_access(string what);
+      bit [31:0] data;
+      bit error;
+      bit aborted;
+      apb_transfer(1'b0, 12'h100 + 12'(4 * 1), 32'b0, data, error, aborted);
+      if (!error && data[31])
+        fail($sformatf("PT_BASE[1] VALID in the first access after the %s", what));
+      repeat (4) @(posedge pclk);
+      apb_expect(12'h000, 32'h0);
+    endtask
+
     // RUNS
     `include "tarpon_tb_runs.svh"
   endclass
@@ -722,7 +765,15 @@ module tarpon_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     test_name = name;
-    bench::power_on();
+    port_checks_on = 1'b0;
+    if (name == "reset_core")
+      bench::power_on_minimum(1'b0, 1'b0);
+    else if (name == "reset_apb")
+      bench::power_on_minimum(1'b0, 1'b1);
+    else if (name == "reset_both")
+      bench::power_on_minimum(1'b1, 1'b0);
+    else
+      bench::power_on();
     case (name)
       "workload": bench::run_workload();
       "latency": bench::run_latency();

@@ -1204,6 +1204,54 @@ static task reset_sweep(bit core, bit apb, int ctx, real length_ns);
   end
 endtask
 
+// Accesses that start while rst_n is low end with apb_pslverr and change nothing, writes to
+// PT_BASE, IV_CLUSTER_LO and INVALIDATE among them.
+static task apb_in_core_reset(int round);
+  bit [11:0] addresses [4];
+  bit [31:0] values [4];
+  bit [31:0] data;
+  realtime rise_time;
+  int started;
+  addresses = '{12'h100 + 12'(4 * 9), 12'h008, 12'h004, 12'h100 + 12'(4 * 1)};
+  values[0] = {6'b0, 26'(random64())};
+  values[1] = 32'(random64()) | 32'h1;
+  values[2] = {18'b0, 6'(round), 6'b0, IV_ALL};
+  values[3] = 32'b0;
+  started = 0;
+  #(0.37 + 1.3 * round);
+  rise_time = $realtime + RESET_NS;
+  fork
+    core_reset_pulse(RESET_NS);
+    begin
+      @(posedge pclk);
+      for (int access = round; rst_n === 1'b0; access++) begin
+        bit error;
+        bit aborted;
+        int kind;
+        kind = access % 4;
+        apb_transfer(kind != 3, addresses[kind], values[kind], data, error, aborted);
+        if (apb_setup_time >= rise_time)
+          break;
+        started++;
+        if (!error)
+          fail($sformatf("APB %0s of %03x started %0.1f ns into the core reset without apb_pslverr",
+                         kind == 3 ? "read" : "write", addresses[kind], apb_setup_time - (rise_time - RESET_NS)));
+      end
+    end
+  join
+  if (started < 2)
+    fail($sformatf("only %0d APB accesses started during the core reset", started));
+
+  // nothing written in the reset shows once it ends
+  repeat (4) @(posedge pclk);
+  apb_expect(12'h000, 32'h0);
+  apb_expect(addresses[0], 32'h0, 32'h8000_0000);
+  apb_expect(addresses[3], 32'h0, 32'h8000_0000);
+  apb_read(addresses[1], data);
+  if (data == values[1])
+    fail($sformatf("IV_CLUSTER_LO holds %08x, written while the core was in reset", data));
+endtask
+
 static task run_reset_core();
   real length_ns;
   program_context(1);
@@ -1218,14 +1266,168 @@ static task run_reset_core();
     reset_in_traffic(round);
   measure_apb(length_ns);
   reset_sweep(1'b1, 1'b0, 9, length_ns);
+  for (int round = 0; round < 4; round++)
+    apb_in_core_reset(round);
+  program_context(1);
+  program_context(2);
   stream_enable = 1'b1;
   cycles(400);
   stream_enable = 1'b0;
 endtask
 
+// Every walk slot busy when presetn falls: the walks, lookups and responses go on through the
+// APB reset, and the base table keeps its contents.
+static task apb_reset_in_traffic(int round);
+  longint responses;
+  longint reads_done;
+  invalidate(IV_ALL, 0, '0);
+  stream_enable = 1'b1;
+  hold_all = 1'b1;
+  for (int waited = 0; waited < 3000 && outstanding_reads < WALK_SLOTS; waited++)
+    cycles(1);
+  if (outstanding_reads < WALK_SLOTS)
+    fail($sformatf("only %0d walk reads outstanding before the APB reset", outstanding_reads));
+  cycles(10);
+  #(0.13 + 0.2 * round);
+  responses = response_count;
+  reads_done = read_count - outstanding_reads;
+  fork
+    apb_reset_pulse(RESET_NS);
+    begin
+      cycles(4);
+      hold_all = 1'b0;
+    end
+  join
+  if (read_count - outstanding_reads - reads_done < WALK_SLOTS)
+    fail($sformatf("%0d of the %0d walk reads held at the APB reset finished during it",
+                   read_count - outstanding_reads - reads_done, WALK_SLOTS));
+  if (response_count == responses)
+    fail("no response during the APB reset");
+
+  // access in the first cycle after
+  apb_expect(12'h100 + 12'(4 * 1), {1'b1, 5'b0, root_of(1)});
+  apb_expect(12'h100 + 12'(4 * 2), {1'b1, 5'b0, root_of(2)});
+  stream_enable = 1'b0;
+  wait_drained("after the APB reset in traffic");
+endtask
+
+// A write held on the APB pins while presetn is low is never answered and changes nothing.
+static task apb_offered_in_reset(bit [11:0] address);
+  bit [31:0] old_value;
+  bit [31:0] value;
+  apb_read(address, old_value);
+  value = 32'(random64()) ^ old_value;
+  if (address[8])
+    value[31:26] = '0;
+  fork
+    apb_reset_pulse(RESET_NS);
+    begin
+      repeat (4) @(posedge pclk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= address;
+      apb_pwdata <= value;
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      repeat (9) @(posedge pclk);
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end
+  join
+  apb_expect(address, old_value);
+endtask
+
+// An invalidation that waits for a held walk goes on through an APB reset. When the reset cuts
+// its write, it takes full effect or none. The leaf reads of the warm clusters show whether the
+// entries were cleared, and the reads of the first walk whether the walker caches were flushed.
+static task invalidation_across_reset(int step, bit [32:0] clusters [$], output bit answered, output bit full);
+  int reads [$];
+  int walked;
+  longint first_reads;
+  bit none;
+  bit [32:0] held;
+  bit [31:0] unused;
+  bit error;
+  bit aborted;
+  held = unused_cluster(int'(random_below(NUM_BANKS)));
+  set_line(3, held, contiguous_line(26'(random64()), 1'b1));
+  hold_all = 1'b1;
+  send(cluster_request(3, '{held}));
+  for (int waited = 0; waited < 200 && outstanding_reads == 0; waited++)
+    cycles(1);
+  if (outstanding_reads == 0)
+    fail("no walk read held before the invalidation");
+  fork
+    apb_transfer(1'b1, 12'h004, {18'b0, 6'd0, 6'b0, IV_ALL}, unused, error, aborted);
+    begin
+      @(posedge pclk);
+      #(0.05 + step * PCLK_NS * 0.5);
+      apb_reset_pulse(RESET_NS);
+    end
+  join
+  answered = !aborted && !error;
+  cycles(20);
+  hold_all = 1'b0;
+  wait_busy_clear();
+  wait_drained("walk held over an invalidation");
+
+  foreach (clusters[i])
+    reads.push_back(leaf_reads(leaf_line_address(1, clusters[i])));
+  first_reads = read_count;
+  send(cluster_request(1, '{clusters[0]}));
+  wait_drained("first lookup after an invalidation");
+  first_reads = read_count - first_reads;
+  warm(1, clusters);
+  walked = 0;
+  foreach (clusters[i])
+    walked += leaf_reads(leaf_line_address(1, clusters[i])) > reads[i];
+  full = walked == clusters.size() && first_reads == 4;
+  none = walked == 0 && first_reads == 0;
+  if (answered && !full)
+    fail($sformatf("INVALIDATE answered before the APB reset at step %0d, then %0d of %0d entries cleared and a first walk of %0d reads, expected all and 4",
+                   step, walked, clusters.size(), first_reads));
+  else if (!full && !none)
+    fail($sformatf("INVALIDATE cut by the APB reset at step %0d cleared %0d of %0d entries, and the first walk took %0d reads",
+                   step, walked, clusters.size(), first_reads));
+endtask
+
 static task run_reset_apb();
   real length_ns;
+  bit [32:0] warm_clusters [$];
+  int answers;
+  int cleared;
   program_context(1);
+  program_context(2);
+  build_pool(64, '{1, 2}, 1'b1);
+  stream_contexts = '{1, 2};
+  stream_clusters_min = 1;
+  stream_clusters_max = 8;
+  stream_random_mask = 1'b1;
+  stream_gap_percent = 20;
+  for (int round = 0; round < 3; round++)
+    apb_reset_in_traffic(round);
+  apb_offered_in_reset(12'h100 + 12'(4 * 1));
+  apb_offered_in_reset(12'h008);
+
+  invalidate(IV_ALL, 0, '0);
+  program_context(3);
+  build_pool(16, '{1}, 1'b0);
+  warm_clusters = pool;
+  warm(1, warm_clusters);
+  answers = 0;
+  cleared = 0;
+  for (int step = 0; step < 20; step++) begin
+    bit answered;
+    bit full;
+    invalidation_across_reset(step, warm_clusters, answered, full);
+    answers += answered;
+    cleared += full;
+  end
+  note($sformatf("%0d of 20 INVALIDATE writes answered before the APB reset, %0d took effect", answers, cleared));
+  if (answers == 0 || answers == 20)
+    fail("every INVALIDATE write or none was answered before the APB reset, expected some of each");
+
   build_pool(64, '{1}, 1'b1);
   warm(1, pool);
   stream_contexts = '{1};
@@ -1237,7 +1439,7 @@ static task run_reset_apb();
   stream_enable = 1'b1;
   reset_sweep(1'b0, 1'b1, 9, length_ns);
 
-  // an invalidation cut by the APB reset runs whole or not at all
+  // an invalidation cut by the APB reset in traffic still ends
   for (int step = 0; step < 12; step++) begin
     fork
       start_invalidate(IV_ALL, 0, '0);

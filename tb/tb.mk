@@ -62,15 +62,16 @@ bench-four-banks: $(TB_BUILD)/four/$(TB_TOP)
 	  END { if (!found) { print "no throughput figure"; exit 1 } }' $(TB_BUILD)/logs/four_banks_workload.log
 	@echo "1 passed, 0 failed"
 
-# Four-state run of both resets from random register contents in the design.
+# The reset runs from random register contents in the design, each start with its own bench seed.
 TB_SIM_SOURCES = --top $(TB_TOP) -Itb $(TB_RTL) $(TB_MODELS) $(TB_FILES)
+TB_RESET_TESTS := reset_core reset_apb reset_both
 
 bench-random-start:
 	@test -n "$(SIM_RUN)" -a -n "$(SIM_RANDOM_START)" || { echo "SIM_RUN and SIM_RANDOM_START are not set"; exit 1; }
 	@rm -f $(TB_BUILD)/failed
-	$(foreach start,$(TB_RANDOM_STARTS),$(call tb_run,$(SIM_RUN) $(call SIM_RANDOM_START,$(start)) $(TB_SIM_SOURCES),reset_both,random_start_$(start)))
-	@if [ -f $(TB_BUILD)/failed ]; then exit 1; fi
-	@echo "$(words $(TB_RANDOM_STARTS)) passed, 0 failed"
+	$(foreach start,$(TB_RANDOM_STARTS),$(foreach test,$(TB_RESET_TESTS),$(call tb_run,$(SIM_RUN) $(call SIM_RANDOM_START,$(start)) +seed=$(start) $(TB_SIM_SOURCES),$(test),random_start_$(start)_$(test))))
+	@if [ -f $(TB_BUILD)/failed ]; then echo "$$(wc -l < $(TB_BUILD)/failed) of $(words $(foreach start,$(TB_RANDOM_STARTS),$(TB_RESET_TESTS))) runs failed"; exit 1; fi
+	@echo "$(words $(foreach start,$(TB_RANDOM_STARTS),$(TB_RESET_TESTS))) passed, 0 failed"
 
 refmodel:
 	python3 model/tarpon_model.py
