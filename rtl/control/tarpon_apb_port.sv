@@ -101,6 +101,10 @@ module tarpon_apb_port (
             state <= IDLE;
         end
       endcase
+      // A core reset drops the request in every state, so that a request left high by an
+      // arbitrary start state, as after a scan shift, cannot launch a stale command.
+      if (!core_up)
+        request <= 1'b0;
     end
   end
 
