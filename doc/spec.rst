@@ -20,8 +20,7 @@ and 4 is the other accepted value (define ``TARPON_FOUR_BANKS``).
 Levels and units
 ----------------
 
-Planned cells are hand estimates from the register counts of each unit. They
-are replaced by the first synthesis.
+Each level is divided into units, one RTL instance or two each.
 
 .. list-table::
    :header-rows: 1
@@ -29,72 +28,323 @@ are replaced by the first synthesis.
    * - Level
      - Unit
      - Function
-     - Planned cells
    * - ``tarpon_tlb``
      - request input
-     - SM request register and skid register at the south edge, bank hash of
-       every lane
-     - 4,000
+     - SM request register at the pins, skid register behind it, ready
+       handshake
    * -
      - coalescer
-     - four leader stages, one distinct cluster each, recirculation of warps
-       with more than four clusters, spine launch register
-     - 14,000
+     - four stage registers: stage 0 compares every pair of lanes, stage 1
+       picks the leader lanes of the first four clusters, stage 2 their lanes
+       and clusters, stage 3 (the spine launch register) their page vectors
+       and bank valid bits; recirculation of warps with more than four
+       clusters
    * -
      - issue
      - lookup credit counters of every bank, registered launch flag
-     - 1,500
+   * -
+     - spine registers
+     - walk request register of each bank, fill and invalidation broadcast
+       registers, credit and done flops
    * -
      - response merge
      - response return register and 8-entry FIFO for each bank, choice of up
        to four responses a cycle, next and output registers
-     - 7,500
    * -
      - walker
      - 16 walk slots, a 2-entry walk request buffer for each bank, level-3
        and level-2 caches, AXI4 read manager, fill broadcast with fill credits
-     - 5,000
    * -
      - control
-     - APB registers, clock-domain crossing, page-table bases, invalidation
-       sequencer, reset synchronizers
-     - 3,000
-   * -
-     - total
-     -
-     - 35,000
+     - APB port, register crossing, page-table bases, invalidation sequencer,
+       reset synchronizers and the banks' reset stage
    * - ``tlb_bank``
      - lookup queue
-     - 16 entries, up to four writes and one read a cycle
-     - 7,500
+     - input register of four lookups, 16 entries, up to four writes and one
+       read a cycle
    * -
      - lookup pipeline
-     - four way SRAMs, valid bits and pseudo-LRU in flops, tag compare
-     - 8,000
+     - four way SRAMs, valid bits and pseudo-LRU in flops, tag compare, hit
+       response
    * -
      - pending-walk table
-     - 32 entries, CAM on cluster and context, walk state, known-invalid mask
-     - 7,000
+     - 3-entry miss queue, 32 entries with a CAM on cluster and context, walk
+       state, known-invalid mask, walk arbiter
    * -
      - waiting requests
-     - one 128x64 SRAM holding a linked list for each pending walk
-     - 2,000
+     - one 128x64 SRAM of warp slots and lane masks, with the pages and link
+       of each element and the free map in flops
    * -
      - fill and replay
-     - 2-entry fill buffer, install, replay, walk arbiter
-     - 4,000
+     - 2-entry fill buffer, install, replay
    * -
      - invalidation
      - drain, then all, by context (256-set sweep) or by cluster
-     - 1,000
    * -
      - response and credits
      - response register, merge credit counter, credit outputs
-     - 2,500
-   * -
-     - total, each bank
+
+The plan sized each unit by hand from its registers, at 35,000 cells for the
+top and 32,000 for each bank. The first synthesis replaced those estimates,
+and the outlines of both levels were derived from it (*Floorplan, power grid
+and budgets*, "Bank outline"). The sizes are now 78,205 cells for the top and
+37,494 for each bank, 378,157 for the whole unit. No logic was added or taken
+out to meet the plan.
+
+The two tables below are printed by ``scripts/cells_by_unit.py`` from each
+level's synthesized netlist (``build/flow/LEVEL/1_synth.v``) at commit
+6f9596b, whose RTL is, for synthesis, that of the RTL freeze. Flops, clock
+gates and SRAMs inside a unit carry it in their instance names. Any other cell
+is counted with the unit of most of its loads, so next-state logic goes with
+the registers it feeds, and a cell that feeds only ports or banks goes with
+its drivers. ``--depth 2`` splits the units one level further. Most buffers
+and inverters are inverters on flop outputs, because the kit's flops have only
+an inverted output (8,622 of the top's 12,710 and 3,138 of the bank's 5,808).
+
+Top, ``tarpon_tlb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Flops
+     - Clock gates
+     - Buffers and inverters
+     - Logic
+     - Total
+     - Planned
+   * - request input
+     - ``u_request_input``
+     - 2,431
+     - 2
+     - 1,203
+     - 10
+     - 3,646
+     - 4,000
+   * - coalescer
+     - ``u_coalescer``
+     - 6,692
+     - 4
+     - 7,549
+     - 25,202
+     - 39,447
+     - 14,000
+   * - issue
+     - ``u_issue``
+     - 50
+     - 0
+     - 60
+     - 136
+     - 246
+     - 1,500
+   * - spine registers
+     - ``u_spine``
+     - 508
+     - 9
+     - 162
+     - 43
+     - 722
+     - not planned
+   * - response merge
+     - ``u_merge``
+     - 6,318
+     - 72
+     - 1,772
+     - 5,959
+     - 14,121
+     - 7,500
+   * - walker
+     - ``u_walker``
+     - 5,773
+     - 65
+     - 1,566
+     - 8,643
+     - 16,047
+     - 5,000
+   * - control
+     - ``u_control``
+     - 2,007
+     - 64
+     - 394
+     - 1,506
+     - 3,971
+     - 3,000
+   * - cells of the level itself
      -
-     - 32,000 (256,000 for eight)
+     - 0
+     - 0
+     - 4
+     - 1
+     - 5
+     - not planned
+   * - total
+     -
+     - 23,779
+     - 216
+     - 12,710
+     - 41,500
+     - 78,205
+     - 35,000
+
+Macros and hard blocks, not counted: 2 ``fakeram7_128x64``, 8 ``tlb_bank``.
+
+Bank, ``tlb_bank``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Flops
+     - Clock gates
+     - Buffers and inverters
+     - Logic
+     - Total
+     - Planned
+   * - lookup queue
+     - ``u_queue``
+     - 1,728
+     - 16
+     - 391
+     - 3,000
+     - 5,135
+     - 7,500
+   * - lookup pipeline
+     - ``u_pipeline``, ``u_ways``
+     - 1,941
+     - 1
+     - 2,266
+     - 5,647
+     - 9,855
+     - 8,000
+   * - pending-walk table
+     - ``u_miss_queue``, ``u_pending_walks``
+     - 2,637
+     - 67
+     - 1,801
+     - 4,572
+     - 9,077
+     - 7,000
+   * - waiting requests
+     - ``u_waiting_list``
+     - 2,216
+     - 0
+     - 746
+     - 5,575
+     - 8,537
+     - 2,000
+   * - fill and replay
+     - ``u_fill_replay``
+     - 440
+     - 3
+     - 447
+     - 3,434
+     - 4,324
+     - 4,000
+   * - invalidation
+     - ``u_invalidate``
+     - 52
+     - 0
+     - 35
+     - 93
+     - 180
+     - 1,000
+   * - response and credits
+     - ``u_response``
+     - 78
+     - 2
+     - 117
+     - 183
+     - 380
+     - 2,500
+   * - cells of the level itself
+     -
+     - 0
+     - 0
+     - 5
+     - 1
+     - 6
+     - not planned
+   * - total
+     -
+     - 9,092
+     - 89
+     - 5,808
+     - 22,505
+     - 37,494
+     - 32,000
+
+Macros and hard blocks, not counted: 1 ``fakeram7_128x64``, 4 ``fakeram_256x64``.
+
+The top's cells go to these units:
+
+- Request input, 3,646 cells. The 1,196 request bits (1,152 of VPN, 32 of
+  mask, 6 of warp slot and 6 of context) are registered twice, in the request
+  register at the pins and in the skid register behind it, 2,392 flops. A copy
+  of the skid valid bit for each lane, the handshake and the reset stage in
+  front of the unit add 39 flops. The 1,203 buffers and inverters are nearly
+  all on the request register's outputs into the skid register. The plan also
+  put the bank hash here. It is now formed from the leader's cluster in the
+  coalescer.
+- Coalescer, 39,447 cells, the largest unit. Each of the four stage registers
+  carries the whole warp's clusters, page bits and remaining lanes
+  (4 x 1,184 flops), so that a warp with more than four clusters can
+  recirculate. Stages 0 and 1 also hold the 496 lane-pair bits (992 flops),
+  stage 1 the leader lanes twice (256), stage 2 the matches and clusters
+  (264), stage 3 the launch (340), and each of stages 0 to 2 the warp slot
+  and context (36). With the valid, recirculation and bank valid flops (68)
+  that makes 6,692 flops. Stage 0's input compares all 496 pairs of 33-bit
+  clusters, about 20,500 logic cells. The plan's 14,000 assumed four leader
+  stages of 32 compares each. Comparing every pair once keeps a chain of
+  compares from one leader to the next out of the cycle.
+- Issue, 246 cells: eight 5-bit credit counters, eight credit return flops
+  and two flags (50 flops). The plan's 1,500 was high.
+- Spine registers, 722 cells, which the plan did not count: a 47-bit walk
+  request register for each bank (376 flops), the fill broadcast (58) and
+  invalidation (42) registers, and 32 credit and done flops.
+- Response merge, 14,121 cells. Its 6,318 flops are eight FIFOs of eight
+  73-bit responses (4,672), the eight return registers (584), the next and
+  output registers of the SM response (2 x 292) and 478 flops of choice
+  state. Of these, 424 stand in pairs, one for each value of the late
+  ``sm_rsp_ready``, which then only selects. The choice of up to four of the
+  eight FIFO heads is most of the 5,959 logic cells.
+- Walker, 16,047 cells. Each of the 16 walk slots holds 248 flops: the
+  request (cluster, context, bank, page and tag, 50), the read address (35),
+  the four page bases of the leaf line's first beat with their valid, write
+  and error bits (113), the result (44) and the walk state (6). The slots make
+  3,968 flops, the eight 2-entry walk request buffers 784, the valid bits of
+  both caches 256 and the read and fill pipeline 765. The per-slot state
+  machines, the leaf line's decoding and the read and fill arbiters make most
+  of its 8,643 logic cells.
+- Control, 3,971 cells: 64 page-table bases of 26 bits behind 64 clock gates
+  (1,664 flops) with their valid bits (64), the register crossing and APB
+  port (196), the invalidation sequencer (59), six two-flop synchronizers
+  (12), and the reset stages of the banks and of the ready signal (12).
+
+The bank's cells go to these units:
+
+- Lookup queue, 5,135 cells: the input register of four 85-bit lookups with
+  their valid bits (344 flops) and 16 entries of 85 bits behind 16 clock
+  gates (1,360), with the write of up to four entries and the read of one a
+  cycle.
+- Lookup pipeline, 9,855 cells: the valid bits (256 sets of four, 1,024
+  flops) and the pseudo-LRU bits (three a set, 768) are flops, so that
+  invalidate-all takes one cycle. Reading and writing them by set is most of
+  the 5,647 logic cells. The compare register adds 86 flops.
+- Pending-walk table, 9,077 cells: 32 entries of 64 bits (cluster 33,
+  context 6, head and tail 14, known-invalid mask 8, last page 3, 2,048
+  flops) behind 64 clock gates, the compare of 32 entries on cluster and
+  context, the walk arbiter and the 3-entry miss queue (257 flops).
+- Waiting requests, 8,537 cells, against 2,000 planned. The plan kept whole
+  elements in the SRAM. The pages (128 x 8) and links (128 x 7) of the
+  elements are flops, so that a replay reads and rewrites one element a cycle
+  without a second SRAM access, and so are the free map and its one-hot
+  choice (2 x 128): 2,216 flops in all.
+- Fill and replay, 4,324 cells: the 2-entry fill buffer (100 flops) and the
+  install and replay state (340).
+- Invalidation, 180 cells, and response and credits, 380 cells (the 74-bit
+  response register and the merge credit counter), both well under the plan.
 
 Address split and entry
 -----------------------
@@ -252,12 +502,12 @@ these depths is in ``model/``. Its figures are to come from that model.
      - Workload run
    * - 8
      - 3.4
-     - not yet run
-     - not yet run (``+test=workload``)
+     - no run record (``make refmodel``)
+     - 3.983 (``+test=workload``, run ``top_whole2`` at 19811f7)
    * - 4
      - 2.6
-     - not yet run
-     - not yet run (``make bench-four-banks``)
+     - no run record (``make refmodel``)
+     - no run record (``make bench-four-banks``)
 
 Miss, fill and replay
 ---------------------
@@ -358,11 +608,14 @@ to decide are added here once they have run.
      - banks, walker, invalidation sequencer and SM: every lookup and
        invalidation completes, no stale entry or translation after BUSY
        clears, credits never overrun
-     - not yet run
+     - no error in 12,455,561 states, and each of its five planted faults
+       found (*Protocol models*, "Results", at b99ff4f)
    * - bank pipeline
      - one bank cycle by cycle with its tables: install, replay, drain and
        clear against lookups
-     - not yet run
+     - no error in its four runs (``bank_invalidate``, ``bank_table``,
+       ``bank_order``, ``bank_credit``), and each of its four planted faults
+       found (same record)
 
 Memories
 --------
@@ -808,9 +1061,9 @@ way select and the response register.
 Figures to be measured
 ----------------------
 
-First synthesis and placement runs of the current RTL have been made, and
-their figures go into the run table with their records. Later stages have
-not run.
+Each result names its run and commit, and the figures are in the run table
+(``runs/runs.csv``, ``runs/signoff.csv``) and the records under ``runs/``.
+A row still to be measured waits for a run record of the current layouts.
 
 .. list-table::
    :header-rows: 1
@@ -820,16 +1073,16 @@ not run.
      - Result
    * - cells, top, synthesis
      - 35,000 planned
-     - first run made, figure in the run table
+     - 78,205 (run ``top_whole2`` at 19811f7)
    * - cells, bank, synthesis
      - 32,000 planned
-     - first run made, figure in the run table
+     - 37,494 (run ``bank_signoff_run5`` at e55ccc3)
    * - bank outline and utilization, routed
      - 114 um, 62%
-     - to be measured
+     - 129.6 um square, 62.6% (run ``bank_signoff_run5`` at e55ccc3)
    * - placed WNS at SS, bank
      - not negative
-     - first run made, figure in the run table
+     - +15.4 ps (run ``bank_place``, recorded at b03f9cb)
    * - placed WNS at SS, top
      - not negative
      - to be measured
@@ -847,7 +1100,7 @@ not run.
      - to be measured
    * - hit latency, worst bank (``+test=latency``)
      - 10 planned, at most 11
-     - not yet run
+     - 10 (run ``top_whole2`` at 19811f7)
    * - hit lookups a cycle (``+test=workload``)
      - at least 3.4
-     - not yet run
+     - 3.983 (run ``top_whole2`` at 19811f7)
