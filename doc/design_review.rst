@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work. Each
 finding below comes with a failing case worked through the plan. Findings R1
 to R12 are from that review. The changes that followed (queue depth, fill
 flow control, invalidation, walk order and the latency count) were reviewed
-the same way and gave cases S1 to S6.
+the same way and gave cases S1 to S6. The changes after the RTL freeze were
+reviewed the same way: the SM response path (M0 to M2) and the reset of the
+APB crossing (A1).
 
 The fixes are in *Tarpon-TLB specification* and *Tarpon-TLB interface*. Bench
 runs are named by their plusargs (``+test=NAME``). A finding stays open until
@@ -211,6 +213,87 @@ the run or check that covers it has passed.
        against the bound of 11, with one spare stage in total.
      - ``+test=latency`` (FIGURE hit_latency_cycles, every bank)
      - passed: 10 cycles
+   * - M0
+     - ``sm_rsp_ready`` arrives 480 ps into the cycle and selected the load of
+       585 register inputs, the SM next register's and the output
+       register's, through seven cells (242 to 258 ps). With the reference
+       register's late derate and the capturing register's early one, the
+       path had about 145 ps, and it missed setup by up to 129 ps at SS.
+     - high
+     - After freeze the next register loads its data whenever it is empty,
+       so that only its valid bits and the output register depend on the raw
+       ready (300 register inputs). A choice is popped when it goes into
+       either register, and stays in its FIFO at an edge with ready high
+       while the next register is full. The cases worked through (each
+       combination of ready and the two registers' fill, a stall of several
+       cycles followed by ready high, several banks at once, credits, order
+       within a bank, reset in traffic, ``scan_en``) met *Tarpon-TLB
+       interface* but for M1.
+     - bench, coverage and mutants on the change
+     - passed: bench 16 of 16, coverage 99.80% of lines and 99.38% of
+       branches, mutants 90% and 85%; the ready path's timing is in the run
+       records
+   * - M1
+     - After freeze the merge's next register was changed to load its data
+       whenever it is empty, so that at an edge with ``sm_rsp_ready`` high
+       while it is full the choice stays in the bank FIFOs. The priority
+       still moves at that edge, to the first bank that the unused choice
+       left out. With a response in every FIFO and ready toggling, the
+       priority then swaps between two starting banks four apart, and every
+       choice that is popped starts at the same one. After a core reset, with
+       banks 0 to 3 kept busy, one response waiting in each of banks 4 to 7,
+       and ready high at two edges and then toggling, the port takes four
+       responses from banks 0 to 3 at every high edge. The waiting warp stays
+       unanswered for the 256 cycles that the busy traffic runs.
+     - high
+     - The priority moves at a ready-high edge only where the choice is
+       popped, as it already does at a ready-low edge, so ``ahead_taken``
+       takes ``ahead_passed`` on ``passed_any & ~next_full``. The added term
+       comes from registers and puts no load on the late input. The order
+       between banks stays free, but every response leaves.
+     - ``+test=handshake``, in rounds after its own traffic: four busy banks
+       in each of four alignments, both phases of the toggle, every quiet
+       warp answered within 256 cycles
+     - passed with the fix: bench, design and bench checks, 16 of 16; the
+       run failed on the changed merge without it (banks 0 to 3 busy, two
+       high edges first)
+   * - M2
+     - After M1 the output register, its valid bits and the ready toggles were
+       restructured for the late ``sm_rsp_ready``. In place of the enable
+       ``sm_rsp_ready | output_free``, a value that loads and a value that
+       stays are formed from registers with the reset folded into both, and
+       ready picks one of them last. No input was found at which the two
+       versions differ. With the reset low both values are zero, so one
+       reset edge clears these registers in a four-state simulation even
+       when ready is unknown, as before. Only an unknown ready outside reset
+       with the output register full now makes the valid bits, the response
+       and the toggles unknown, where the enable held them, and that is no
+       legal input.
+     - none
+     - None, because the function is unchanged. The two values are kept
+       nets. Synthesized alone for area, the merge has an inverter and one
+       AO32 cell between ready and the data pins, where the enable form had
+       three gates.
+     - equivalence of the merge before and after the change
+       (``tools/equiv_merge.sh``), each version as golden once, register by
+       register from any state, with no reset and ``scan_en`` free; bench,
+       design and bench checks, 16 of 16
+     - passed: equivalent both ways in about 1 s each, and not equivalent at
+       ``output_valid_q`` on a copy whose stay value lacks the reset;
+       bench 3.983 lookups a cycle, latency 10 and 14 cycles
+   * - A1
+     - From an arbitrary start state, as after a scan shift, the APB half of
+       the crossing can hold its request high in IDLE or RETURN. A core reset
+       alone cleared the request only in WAIT, so after it the core ran the
+       held command and kept its acknowledge high, and the port took no
+       further access: every APB transfer then waited without
+       ``apb_pready``. Random starts 2 and 11 of ``+test=reset_core`` show it.
+     - high
+     - A core reset drops the request in every state of the APB port.
+     - ``make bench-random-start`` (every reset run from random starts, each
+       with its own bench seed)
+     - passed: 30 of 30 runs over random starts 2 and 4 to 12; 2 of 6 failed
+       without the fix
 
 Drain-first invalidation
 ------------------------

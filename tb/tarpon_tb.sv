@@ -781,7 +781,11 @@ module tarpon_tb;
       "invalidate": bench::run_invalidate();
       "exhaust": bench::run_exhaust();
       "faults": bench::run_faults();
-      "handshake": bench::run_handshake();
+      "handshake": begin
+        bench::run_handshake();
+        bench::run_merge_toggle();
+      end
+      "merge_toggle": bench::run_merge_toggle();
       "reset_core": bench::run_reset_core();
       "reset_apb": bench::run_reset_apb();
       "reset_both": bench::run_reset_both();

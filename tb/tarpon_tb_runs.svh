@@ -1833,3 +1833,125 @@ static task invalidate_all_check();
       sample.push_back(active_places[i]);
   resident_lookups(sample, 1'b1, "entry after an invalidation of everything", 1);
 endtask
+
+// MERGE ORDER WITH A TOGGLING READY
+// Four neighbouring banks are kept busy while each of the other four holds two responses, and
+// sm_rsp_ready then toggles. The quiet banks' responses must still leave. Every alignment of
+// the busy banks is run in both phases of the toggle, each after a core reset, so that the
+// merge starts every round from the same state.
+static task run_merge_toggle();
+  if (NUM_BANKS > SLOTS)
+    for (int first = 0; first < SLOTS; first++)
+      for (int phase = 0; phase < 2; phase++)
+        merge_toggle_round(first, phase);
+endtask
+
+static function bit quiet_bank(int bank, int first);
+  return (bank - first + NUM_BANKS) % NUM_BANKS >= SLOTS;
+endfunction
+
+// A warp slot that was answered can be taken again by a busy request, so its take cycle is compared.
+static function bit still_waiting(int warp, longint taken);
+  return requests[warp].busy && requests[warp].take_cycle == taken;
+endfunction
+
+static function int quiet_waiting(int waiting [$], longint taken [$]);
+  int count;
+  count = 0;
+  foreach (waiting[i])
+    count += still_waiting(waiting[i], taken[i]);
+  return count;
+endfunction
+
+// One lookup in each busy bank, so that none of them runs dry while another holds the launch.
+static function sm_request_t busy_request(bit [32:0] busy [$]);
+  bit [32:0] group [$];
+  int pick;
+  for (int bank = 0; bank < SLOTS; bank++) begin
+    pick = bank + SLOTS * int'(random_below(busy.size() / SLOTS));
+    group.push_back(busy[pick]);
+  end
+  return cluster_request(1, group);
+endfunction
+
+static task feed_busy(bit [32:0] busy [$]);
+  if (request_queue.size() < 2)
+    send(busy_request(busy));
+  cycles(1);
+endtask
+
+// Banks first to first+3 are busy. Phase 0 starts the toggle with one edge of ready high,
+// phase 1 with two.
+static task merge_toggle_round(int first, int phase);
+  localparam int WAIT_LIMIT = 256;
+  localparam int QUIET_BANKS = NUM_BANKS - SLOTS;
+  bit [32:0] busy [$];
+  bit [32:0] quiet [$];
+  bit [32:0] group [$];
+  int waiting [$];
+  longint taken [$];
+  int waited;
+
+  // clusters of the round, warmed after a core reset
+  rsp_ready_mode = 0;
+  core_reset_pulse(RESET_NS);
+  cycles(40);
+  program_context(1);
+  for (int i = 0; i < 4 * SLOTS; i++)
+    busy.push_back(unused_cluster((first + i % SLOTS) % NUM_BANKS));
+  for (int i = 0; i < 2 * QUIET_BANKS; i++)
+    quiet.push_back(unused_cluster((first + SLOTS + i % QUIET_BANKS) % NUM_BANKS));
+  foreach (busy[i])
+    set_line(1, busy[i], contiguous_line(26'(random64()), 1'b1));
+  foreach (quiet[i])
+    set_line(1, quiet[i], contiguous_line(26'(random64()), 1'b1));
+  warm(1, busy);
+  warm(1, quiet);
+
+  // ready low: two busy warps take the output and next registers, the quiet warps queue
+  // behind them, and the busy banks fill up
+  rsp_ready_mode = 1;
+  cycles(2);
+  send(busy_request(busy));
+  send(busy_request(busy));
+  cycles(40);
+  for (int i = 0; i < 2; i++) begin
+    group.delete();
+    for (int bank = 0; bank < QUIET_BANKS; bank++)
+      group.push_back(quiet[i * QUIET_BANKS + bank]);
+    send(cluster_request(1, group));
+  end
+  repeat (150)
+    feed_busy(busy);
+  for (int warp = 0; warp < 64; warp++)
+    if (requests[warp].busy && quiet_bank(bank_of_cluster(lookups[warp][0].cluster), first)) begin
+      waiting.push_back(warp);
+      taken.push_back(requests[warp].take_cycle);
+    end
+  if (waiting.size() != 2)
+    fail($sformatf("%0d quiet warps wait behind busy banks %0d to %0d, expected 2 (bench fault)",
+                   waiting.size(), first, (first + SLOTS - 1) % NUM_BANKS));
+
+  // the toggle, set between edges so that its phase is exact
+  @(negedge clk);
+  if (phase == 1) begin
+    rsp_ready_mode = 0;
+    @(negedge clk);
+    @(negedge clk);
+  end
+  rsp_ready_mode = 2;
+  waited = 0;
+  while (quiet_waiting(waiting, taken) > 0 && waited < WAIT_LIMIT) begin
+    feed_busy(busy);
+    waited++;
+  end
+  foreach (waiting[i])
+    if (still_waiting(waiting[i], taken[i]))
+      fail($sformatf("warp %0d in the quiet banks still unanswered %0d cycles into a toggling ready, phase %0d, behind busy banks %0d to %0d",
+                     waiting[i], WAIT_LIMIT, phase, first, (first + SLOTS - 1) % NUM_BANKS));
+  if (waited < WAIT_LIMIT)
+    note($sformatf("busy banks %0d to %0d, phase %0d: quiet warps answered after %0d cycles", first,
+                   (first + SLOTS - 1) % NUM_BANKS, phase, waited));
+  wait_drained("quiet and busy banks with a toggling ready");
+  rsp_ready_mode = 0;
+endtask

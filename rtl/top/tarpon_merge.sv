@@ -99,7 +99,6 @@ module tarpon_merge
   logic [NUM_BANKS:0]                       ready_seen;
 
   // NEXT AND OUTPUT REGISTERS
-  logic [SLOTS-1:0]                         next_valid_taken_q;
   logic [SLOTS-1:0]                         next_valid_held_q;
   logic [SLOTS-1:0]                         next_valid;
   logic [SLOTS-1:0][RESPONSE_BITS-1:0]      next_response_q;
@@ -108,12 +107,17 @@ module tarpon_merge
   logic                                     output_full;
   logic                                     both_full;
 
-  // CLOCK GATES
+  // KEPT NETS
   (* keep *) logic                          next_full;
   (* keep *) logic                          next_open;
   (* keep *) logic                          output_free;
+  (* keep *) logic [SLOTS-1:0]               load_valid;
+  (* keep *) logic [SLOTS-1:0][RESPONSE_BITS-1:0] load_response;
+  (* keep *) logic [SLOTS-1:0]               stay_valid;
+  (* keep *) logic [SLOTS-1:0][RESPONSE_BITS-1:0] stay_response;
+  (* keep *) logic [NUM_BANKS:0]             load_toggle;
+  (* keep *) logic [NUM_BANKS:0]             stay_toggle;
   logic                                     next_enable;
-  logic                                     output_enable;
 
   // BANK QUEUES
   for (genvar target = 0; target < NUM_BANKS; target++) begin : g_queue
@@ -144,20 +148,20 @@ module tarpon_merge
   end
 
   // READY
-  // The raw sm_rsp_ready arrives late, so it drives only the load enables of the output and
-  // next registers, each through one gate, and every data input comes from registers. The
-  // enables select the data at the flops rather than gating their clocks, because a clock
-  // gate must see the clock well ahead of its 584 registers and its enable then missed the
-  // cycle by 174 ps. The other inputs of those gates are kept as nets, so that synthesis does not
-  // fold them into the late input. Other state is registered for both values of the edge's
-  // ready, and a record of the edge picks one in the cycle after.
+  // The raw sm_rsp_ready arrives late, so it only selects the next value of the output
+  // register and the toggles, and every data input comes from registers. It selects data at
+  // the flops rather than gating their clocks, because a clock gate must see the clock well
+  // ahead of its registers and its enable then missed the cycle by 174 ps. The next
+  // register's data load whenever it is empty, and only its valid bits depend on the edge's
+  // ready, so ready reaches half as many flops. Other state is registered for both values of
+  // the edge's ready, and a record of the edge picks one in the cycle after.
   //
-  // The choice is popped when the output register moves on or the next register has room,
-  // and it is written into the output register when that is free or moves on, else into
-  // the next register.
+  // The output register takes the next register when that is full and the output moves on,
+  // else the choice. The next register keeps the choice when the output register stays full
+  // and the next register was empty. The choice is popped when it goes into either.
   assign output_full = |output_valid_q;
   assign both_full = output_full & next_full;
-  assign pop_taken = granted;
+  assign pop_taken = granted & {NUM_BANKS{~next_full}};
   assign pop_held = granted & {NUM_BANKS{~both_full}};
 
   // READY SEEN
@@ -257,7 +261,8 @@ module tarpon_merge
     end
   end
 
-  assign ahead_taken = passed_any ? ahead_passed : ahead;
+  // A choice that waits in its FIFOs behind a full next register keeps the priority.
+  assign ahead_taken = (passed_any & ~next_full) ? ahead_passed : ahead;
   assign ahead_held = passed_moves ? ahead_passed : ahead;
 
   always_comb begin
@@ -285,12 +290,11 @@ module tarpon_merge
   end
 
   // NEXT REGISTER
-  // It loads when the output register moves on from it, and whenever it is empty beside a
-  // full output register. In the second case the output register may take the same choice,
-  // and then the copy stays invalid. Its valid bits are kept for both values of the edge's
-  // ready, and the record of the edge picks one.
+  // Its data load whenever it is empty. The copy becomes valid only where the output
+  // register stays full, so after an edge with ready high it is empty, and the record of the
+  // edge clears its valid bits.
   assign next_open = output_full & ~next_full;
-  assign next_enable = (sm_rsp_ready & next_full) | next_open;
+  assign next_enable = ~next_full;
 
   always_ff @(posedge clk) begin
     if (next_enable)
@@ -298,40 +302,33 @@ module tarpon_merge
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_valid_taken_q <= '0;
+    if (!rst_n)
       next_valid_held_q <= '0;
-    end else begin
-      next_valid_taken_q <= next_full ? choice_valid : '0;
+    else
       next_valid_held_q <= next_open ? choice_valid : next_valid;
-    end
   end
 
-  assign next_valid = ready_seen[NUM_BANKS] ? next_valid_taken_q : next_valid_held_q;
+  assign next_valid = ready_seen[NUM_BANKS] ? '0 : next_valid_held_q;
   assign next_full = |next_valid;
 
   // OUTPUT REGISTER
+  // Both next values of the output register and the toggles are formed from registers, the
+  // one that loads and the one that stays, and sm_rsp_ready selects between them last, so that
+  // the late input passes a buffer tree and one multiplexer. The reset is folded into both
+  // values ahead of the select. The values are kept as nets, so that synthesis does not fold
+  // them back into an enable.
   assign output_free = ~output_full;
-  assign output_enable = sm_rsp_ready | output_free;
+  assign load_valid = !rst_n ? '0 : next_full ? next_valid : choice_valid;
+  assign load_response = !rst_n ? '0 : next_full ? next_response_q : choice_response;
+  assign stay_valid = output_free ? load_valid : !rst_n ? '0 : output_valid_q;
+  assign stay_response = output_free ? load_response : !rst_n ? '0 : output_response_q;
+  assign load_toggle = !rst_n ? '0 : ~ready_toggle_q;
+  assign stay_toggle = output_free ? load_toggle : !rst_n ? '0 : ready_toggle_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      ready_toggle_q <= '0;
-    else if (output_enable)
-      ready_toggle_q <= ~ready_toggle_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_valid_q <= '0;
-      output_response_q <= '0;
-    end else if (output_enable && next_full) begin
-      output_valid_q <= next_valid;
-      output_response_q <= next_response_q;
-    end else if (output_enable) begin
-      output_valid_q <= choice_valid;
-      output_response_q <= choice_response;
-    end
+    ready_toggle_q <= sm_rsp_ready ? load_toggle : stay_toggle;
+    output_valid_q <= sm_rsp_ready ? load_valid : stay_valid;
+    output_response_q <= sm_rsp_ready ? load_response : stay_response;
   end
 
   always_comb begin
