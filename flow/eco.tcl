@@ -17,22 +17,32 @@ proc worst {side} {
 puts [format "routed: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 
 # REPAIR ROUND
-# Only where the extracted routes miss, and by no more than a round can close: the changed
-# cells are placed, their nets routed again, and the rows filled anew. A level that misses by
-# more is left as it is, for the run records and signoff/pending.
-set missed [expr {min([worst max], [worst min])}]
-set repaired [expr {$missed < 0 && $missed >= -$eco_reach}]
-if {$missed < -$eco_reach} {
-  puts [format "routed: a miss of %.1f ps is beyond a repair round (%d ps); none is made" $missed $eco_reach]
+# Where the extracted routes miss: padding that hold does not need is taken out of the ends
+# that miss setup, hold is repaired wherever it misses, and setup only by no more than a
+# round can close. The changed cells are placed, their nets routed again, and the rows
+# filled anew. A setup miss beyond that reach is left for the run records and signoff/pending.
+set setup [worst max]
+set hold [worst min]
+set repair_setup [expr {$setup < 0 && $setup >= -$eco_reach}]
+if {$setup < -$eco_reach} {
+  puts [format "routed: a setup miss of %.1f ps is beyond a repair round (%d ps)" $setup $eco_reach]
 }
+set repaired [expr {$setup < 0 || $hold < 0}]
 if {$repaired} {
   remove_fillers
   global_route -start_incremental
+  if {$setup < 0} {
+    release_hold $release_margin
+  }
   # New cells have no parasitics until the next extraction, so hold is repaired only to zero,
   # a fast buffer needs twice the usual setup reserve, and setup is repaired a few ps past zero.
-  repair_timing -hold -hold_margin 0
-  pad_hold 0 [expr {2 * $hold_fix_setup_reserve}] $hold_fix_buffer {}
-  repair_timing -setup -setup_margin $eco_setup_margin
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin 0
+    pad_hold 0 [expr {2 * $hold_fix_setup_reserve}] $hold_fix_buffer {}
+  }
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

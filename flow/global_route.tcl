@@ -5,6 +5,24 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# CLOCK NETS FIRST
+# A level may bound each clock net's routed length to a share over its pins' span
+# (clock_route_stretch), so that the router takes the clock nets first and does not send them
+# round the congestion.
+if {[info exists clock_route_stretch] && $clock_route_stretch > 0} {
+  set bounded 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 2} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set_net_routing -max_length [expr {$clock_route_stretch * $span + 10}] [get_nets [$net getName]]
+    incr bounded
+  }
+  puts "clock: $bounded clock nets bounded to $clock_route_stretch times their span"
+}
+
 # GLOBAL ROUTE
 global_route -verbose {*}$route_congestion -congestion_report_file $reports/7_groute_congestion.rpt
 estimate_parasitics -global_routing

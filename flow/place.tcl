@@ -5,7 +5,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin {*}$place_repair_options
 detailed_placement
 
 # SETUP REPAIR

@@ -62,9 +62,12 @@ place_macro -macro_name [[lindex $srams 0] getName] -location [list $west_sram_x
 place_macro -macro_name [[lindex $srams 1] getName] -location [list $east_sram_x $sram_y] -orientation R0 -exact
 
 # PINS
-# The SM pins end at the spine's east side, so that the response group, which comes last but
-# for the scan outputs, lies under the spine next to the merge logic.
-set placed [place_pin_groups bottom $pin_layer $core_left $east_x $south_pins $pin_gap]
+# The request side fills the south edge west of the spine's middle and the response side the
+# edge east of it, so that the coalescer spreads over the west of the south band and the merge
+# over its east, where each meets its bank buses at the spine's mouth.
+set spine_middle [expr {$core_left + $bank_width + $spine_width / 2}]
+set placed [place_pin_groups bottom $pin_layer $core_left $spine_middle $south_west_pins $pin_gap]
+incr placed [place_pin_groups bottom $pin_layer $spine_middle $core_right $south_east_pins $pin_gap]
 incr placed [place_pin_groups top $pin_layer $core_left $core_right $north_pins $pin_gap]
 if {$placed != [llength [$block getBTerms]]} {
   error "the pin groups hold $placed of [llength [$block getBTerms]] ports"

@@ -57,24 +57,25 @@ set scan_twins {
 }
 
 # CLOCK TREE
-# SLVT buffers in clusters of up to 40 sinks within 50 um: the stock LVT tree at a 45 ps aim
-# had seven levels and 271 ps of insertion at the slow corner in the bank, this one five and
-# 182 ps. The aim of 55 ps at the slow corner leaves the typical corner near 48 ps, inside
-# sign-off's 60 ps.
+# SLVT buffers: the stock LVT tree at a 45 ps aim had seven levels and 271 ps of insertion at
+# the slow corner in the bank. The aim of 55 ps at the slow corner leaves the typical corner
+# near 48 ps, inside sign-off's 60 ps.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set clock_sink_slew 55
 set clock_skew_limit 25
-set clock_cluster_size 40
-set clock_cluster_diameter 50
 set clock_wire_layer M5
 
 # REPAIR MARGINS
+set place_slew_margin 0
+set place_cap_margin 0
+set place_repair_options {}
 # Hold is repaired 6 ps past zero at the fast corner, because flat timing reads hold inside a
 # block 4 to 6 ps worse than the block alone.
 set setup_margin 0
 set eco_setup_margin 5
+set release_margin 8                      ;# ps of hold slack at the fast corner kept when padding is taken out
 set eco_reach 20                          ;# ps of miss that a repair round on routed wires takes on
 set hold_margin 6
 set hold_fix_buffer BUFx2_ASAP7_75t_SL

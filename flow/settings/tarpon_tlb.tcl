@@ -31,13 +31,16 @@ set die_height [expr {2 * $core_margin + $south_band + 4 * $bank_height + 3 * $p
 set walker_sram fakeram7_128x64
 
 # PINS
-# SM ports on the south edge and the walk and APB ports on the north edge, on M5 tracks, each
-# edge's groups in order from west to east.
+# SM ports on the south edge, the request side west of the spine's middle and the response
+# side east of it, and the walk and APB ports on the north edge, on M5 tracks, each edge's
+# groups in order from west to east.
 set pin_layer M5
-set south_pins {
+set south_west_pins {
   scan_in      {scan_in}
   request      {sm_req_valid sm_req_ready sm_req_ctx sm_req_warp sm_req_mask sm_req_vpn}
   clock        {clk rst_n scan_en}
+}
+set south_east_pins {
   response     {sm_rsp_valid sm_rsp_ready sm_rsp_warp sm_rsp_mask sm_rsp_ppn sm_rsp_bitmap sm_rsp_fault}
   scan_out     {scan_out}
 }
@@ -95,15 +98,24 @@ set port_register_strips {
   response sm_rsp_* {u_merge.output_* u_merge.next_response_q*} 0.4
 }
 
+# Slew and load are repaired at placement with a fifth of each limit in hand, because the
+# global routes lengthen the coalescer's long nets beyond the limit.
+set place_slew_margin 20
+set place_cap_margin 20
+# The scan enable is held by case analysis in the functional constraints, and would else
+# keep its 24,000 loads on chains of single buffers.
+set place_repair_options -case_ports
+
 # SCAN CHAINS
 # Chains 0 to 31 on clk, chain k through chain k % 4 of bank k / 4; chain 32 on pclk.
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} pclk {32}}
 set scan_band 4.32
 
 # CLOCK TRUNK
-# Repeaters up the middle of the spine from the clk pin to the root at mid-height.
-set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
-set clock_trunk_step 110
+# Repeaters up the middle of the spine from the clk pin to the root level with the centre of
+# the bank clock pins, and the H from there to the bank pins.
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_step 150
 
 # ROUTING
 # On the global routes the top repairs setup alone. repair_design there buffered 17,000 nets
@@ -114,6 +126,10 @@ set clock_trunk_step 110
 # walk registers missed hold by up to 20 ps there and after routing. A route with overflow is
 # taken on to detailed routing, so that its markers and slack can be read.
 set groute_repairs {setup pad}
+# The global routes sent clock nets of the merge FIFOs round the south band's congestion, to
+# 250 ps of slew and 200 ps of skew, so the top's clock nets go first, each within a quarter
+# over its span.
+set clock_route_stretch 1.25
 set route_congestion -allow_congestion
 
 # UPPER LAYERS

@@ -64,7 +64,13 @@ set scan_chains {clk {0 1 2 3}}
 set scan_band 2.16
 
 # CLOCK TREE
+# Leaf clusters of up to 40 sinks within 50 um: five levels and 183 ps of insertion at the
+# slow corner, against seven and 271 ps for the stock clusters. At the top the same clusters
+# left gated nets that the global routes stretched to 250 ps of slew, so the top keeps the
+# stock ones.
 set clock_root_net clk
+set clock_cluster_size 40
+set clock_cluster_diameter 50
 
 # ROUTING
 set upper_layer_rc {}
