@@ -868,18 +868,76 @@ tracks hold the straps and the via stacks of the repeaters.
 Clock tree
 ----------
 
-- ``clk`` enters at the south edge and runs unloaded up the spine to a root
-  at mid-height.
-- Branches of equal length feed the south port registers, the north port
-  registers and the four bank pairs. The wire share of a branch does not
-  scale with the corner, so port-register skew holds at SS and FF (finding
-  R12).
-- Each bank's clock pin is fed early by that bank's insertion delay, so that
-  flops in both levels see the same arrival. The insertion delay is taken
-  from the routed bank.
-- SRAM clock pins join the register tree.
-- ``pclk`` enters at the north edge and has a small tree of its own in the
-  north band (APB block, its half of the crossing, and scan chain 32).
+``clk`` enters at the south edge, at the east end of the request pins near
+the spine's middle. A buffer at the pin and BUFx24 SLVT repeaters every
+150 um carry it up the spine on M6 and M7, at twice the width and spacing,
+to a root level with the centre of the eight bank clock pins (y = 301 um).
+From the root a fixed H feeds the banks: two branch buffers midway between
+pairs 0 and 1 and between pairs 2 and 3, and a pair buffer at the height of
+each pair's clock pins, which drives the west and east bank. The tree
+builder then builds the top registers' tree from the root and balances it
+against the bank pins behind the H by the insertion delay of the bank's
+timing view, so that flops in both levels see the same arrival. SRAM clock
+pins join the register tree. ``pclk`` enters at the north edge and has a
+small tree of its own in the north band.
+
+The bank's tree starts at its clock pin and uses SLVT buffers in leaf
+clusters of up to 40 sinks within 50 um, aimed at 55 ps of slew at SS
+(about 48 ps at TT, against sign-off's 60 ps). It has five levels and
+183 ps of insertion at SS and 121 ps at FF.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+The SM port budgets count from a reference register at the mean clock
+arrival ``L`` with the late derate, to the capturing register with the early
+one, and no common path is credited. With 5% derates each way a port path
+loses 0.1 L at SS for setup, and an input's hold check at FF (minimum input
+delay 0) asks for a delay of 8 ps of uncertainty, about 6 ps of hold time and
+0.1 L\ :sub:`FF` in the path. The padding cells cost about 2.3 ps at SS for
+each ps at FF. With ``s`` the capturing register's distance from the mean
+(later at FF or earlier at SS is worse), a request input that reaches its
+flop through one buffer and about 30 ps of wire meets both checks when
+
+   260.74 - 22 - 15 - 30 - 0.1 L\ :sub:`SS` - s\ :sub:`SS` >= 2.3 (14 + 0.1 L\ :sub:`FF` + s\ :sub:`FF`)
+
+Our trunk and H are mostly wire, which does not scale with the corner, so
+L\ :sub:`FF` is about 0.7 L\ :sub:`SS`. With the SM port registers held
+within 10 ps of the mean at both corners, the budget is L\ :sub:`SS` of
+440 ps and L\ :sub:`FF` of 310 ps at every register of both levels. It
+splits into 90 ps from the pin to the root, 80 ps from the root to the bank
+pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the latency, SS
+     - Budget
+     - Before (19811f7)
+     - Built
+   * - ``clk`` pin to root
+     - 90 ps
+     - 200 ps
+     - 173 ps
+   * - root to bank pins
+     - 80 ps
+     - 167 ps
+     - 127 ps
+   * - bank insertion
+     - 180 ps
+     - 256 ps
+     - 183 ps
+   * - mean at the registers, SS / FF
+     - 440 / 310 ps
+     - 601 / 376 ps
+     - 488 / 343 ps
+
+The built figures are the flow's own at the clock-tree stage for the parts
+and its final report for the means (``runs/clock_latency.rst``). The built
+tree is 48 ps over the budget at SS: 150 um of wire between repeaters costs
+40 to 74 ps a stage at SS, and shorter steps did not lower it. The request
+inputs' remaining misses follow from that and from their registers' distance
+to the mean, which is early at SS and late at FF.
 
 Layers and power
 ----------------
@@ -970,10 +1028,10 @@ and late on cells and nets and 10% on the SRAMs.
 
 Every SM input goes straight into a flop through one buffer, and every SM
 output comes straight from a flop. The tightest SM input is ``sm_rsp_ready``,
-which drives the clock-gate enables of the output and next registers through
-two buffer levels. With the gate's 50 ps setup at SS that takes about 120 ps
-of the 238.7 ps by hand estimate. The raw ``axi_arready`` enters only the next
-state of ``axi_arvalid`` and of the address register.
+which selects the next value of the output register and its ready toggles
+(about 300 register inputs) through a buffer tree and one multiplexer. The raw
+``axi_arready`` enters only the next state of ``axi_arvalid`` and of the
+address register.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
