@@ -107,16 +107,19 @@ bank, the spine and the south band are larger than planned.
 - The south band, 82.08 um tall, holds the request input, the coalescer, the
   issue logic and the merge's choice and output registers. At 60.48 um half of
   the coalescer spilled into the spine. The SM pins are on the south edge on
-  M5, 0.096 um apart, from the west corner to the east side of the spine: scan
-  inputs, request, clock, reset and scan enable, response, scan outputs. The
-  SM request registers stand in a strip above their pins (7.4 to 122.3 um,
-  9.72 um deep), and the response and next registers in one above theirs
-  (126.7 to 155.1 um, about 19 um deep), each sized for 40% density.
+  M5. Scan inputs, request, clock, reset and scan enable fill it from the west
+  corner to the spine's middle, and the response and scan outputs from there
+  to the east corner, so that the coalescer spreads over the west of the band
+  and the merge over its east, and each meets the bank buses at the spine's
+  mouth. The SM request registers stand in a strip above their pins, and the
+  response and next registers in one above theirs, each sized for 40%
+  density. Placement repairs slew and load with a fifth of each limit in
+  hand, the scan enable included.
 - The north band holds the walker, its two SRAMs and the control block. The
   SRAMs stand against the north edge on either side of the spine, pins towards
   the middle. The AXI and APB pins are on the north edge.
 
-At synthesis the top has 77,600 cells (plan 35,000), of which 23,779 are
+At synthesis the top has 78,205 cells (plan 35,000), of which 23,779 are
 flops.
 
 Power grid
@@ -331,27 +334,36 @@ scan, utilization, channel and SLVT targets.
 Clock trees
 -----------
 
-Both levels build their trees at SS and FF together, with LVT buffers (BUFx4 to
-BUFx12, BUFx16f at the root), the clock wires estimated on M5, 45 ps of slew
-aimed at the register pins at SS and a skew bound of 25 ps. Sign-off's limit is
-60 ps at TT.
+Both levels build their trees at SS and FF together, with SLVT buffers (BUFx8
+to BUFx16f, BUFx16f at the root), the clock wires estimated on M5, 55 ps of
+slew aimed at the register pins at SS and a skew bound of 25 ps. Sign-off's
+limit is 60 ps at TT, and the aim leaves about 48 ps there. The stock LVT tree
+at 45 ps had seven levels and 256 ps of insertion in the bank
+(``runs/clock_latency.rst``).
 
+- The bank's leaves take up to 40 sinks within 50 um: five levels and
+  183 ps at SS. At the top the same clusters left merge FIFO clock nets that
+  the global routes stretched to 250 ps of slew, so the top keeps the
+  builder's own.
 - SRAM clock pins are taken off the clock before the tree is built, because
   the tree builder would give them an early macro tree of their own. After the
   tree each SRAM gets a BUFx6f beside the nearest flop on the ungated part of
   the tree, fed from the net above that flop's leaf buffer, so that it is
-  clocked with the flops. A larger buffer put the bank's worst static drop at
-  that cell.
+  clocked with the flops.
 - After the tree the SDC is read again with ``::clock_tree_built`` set, so
   that the port budgets count from the registers' mean arrival, and setup and
   then hold are repaired, hold with a 6 ps margin at FF. Flat timing reads
   hold inside a block 4 to 6 ps worse than the block alone.
-- At the top, ``clk`` runs unloaded from its pin on the south edge up the
-  middle of the spine to a root at mid-height (``clock_root``, 338 um up),
-  through BUFx16f repeaters every 110 um, held by dont_touch. The tree is built
-  from that root, so its branches to the south and north port registers and
-  to the four bank pairs start from the middle. Each bank's clock pin is
-  balanced early by the insertion delay that the bank's timing view carries.
+- At the top, ``clk`` runs from its pin through a BUFx24 beside it and
+  BUFx24 repeaters every 150 um up the spine to ``clock_root``, level with
+  the centre of the eight bank clock pins (301 um up). A fixed H of two
+  branch buffers and four pair buffers feeds the bank pins from the root.
+  Trunk and H run on M6 and M7 at twice the width and spacing and are held
+  by dont_touch. The tree builder builds the registers' tree from the root and
+  balances it against the bank pins behind the H by the insertion delay of
+  the bank's timing view. On the global routes every clock net of the top is
+  bounded to 1.25 times its pins' span, so that the router takes the clock
+  nets first.
 - ``pclk`` has a small tree of its own in the north band.
 
 .. list-table::
@@ -363,20 +375,19 @@ aimed at the register pins at SS and a skew bound of 25 ps. Sign-off's limit is
      - Farthest port register from the mean, SS / FF
      - Worst clock slew at TT
    * - ``tlb_bank``
-     - 255.7 ps
-     - 153.9 ps
-     - 6.0 / 3.9 ps
-     - 47.4 ps
+     - 182.7 ps
+     - 120.6 ps
+     - 13.7 / 12.7 ps
+     - 46.2 ps
    * - ``tarpon_tlb``
-     - 629.2 ps
-     - 394.2 ps
-     - 85.4 / 65.2 ps
-     - 147.6 ps
+     - 480.5 ps
+     - 338.4 ps
+     - 15.9 / 14.6 ps
+     - 122.7 ps, at a buffer inside a gated branch
 
-Both rows are the flow's final report with extracted parasitics. The top's rest
-on a layout that the router left with markers, so its clock slew and skew are
-not a tree's figures. The specification's limit on port registers is 5% of the
-period or 30 ps.
+Both rows are the flow's final report with extracted parasitics, the bank at
+52adfeb and the top at a22213d. The specification's limit on port registers
+is 5% of the period or 30 ps.
 
 Routing
 -------
@@ -443,28 +454,35 @@ Routed results
      - ``tlb_bank``
      - ``tarpon_tlb``
    * - Setup WNS, SS, extracted
-     - +0.5 ps (sign-off +3.6 ps)
-     - -262.9 ps
+     - +8.1 ps (sign-off +6.3 ps)
+     - -100.2 ps, TNS -25.7 ns
    * - Hold WNS, FF, extracted
-     - +2.7 ps (sign-off +1.4 ps)
-     - -35.7 ps
+     - +3.5 ps (sign-off +4.9 ps)
+     - +1.1 ps
    * - Router markers
      - 0
-     - 23,696
-   * - Utilization (cells, taps and macros over the core)
-     - 62.6%
-     - 70% with the banks
-   * - Static drop, worst rail
-     - 0.46% (limit 0.5%)
-     - not run
+     - 0
+   * - Pins over the slew limit
+     - 0
+     - 62
    * - Sign-off
-     - 24 checks pass; coverage, mutants and gatesim fail on the unit's testbench
-     - not run
+     - SIGNOFF PASS, 27 checks (``bank_signoff_run6``)
+     - see ``runs/signoff_levels.rst`` (``top_whole3``)
 
-The bank's flow figures are from its final report; sign-off's are from its own
-extraction. Paths through the SRAMs rest on their typical-only view and are
-estimates. The top does not close: see the run records. Every miss stands in
+The flow's figures are from its final report at 52adfeb (bank) and a22213d
+(top); sign-off's are from its own extraction. Paths through the SRAMs rest on
+their typical-only view and are estimates. Every miss stands in
 ``signoff/pending``.
+
+The routed ECO stage (``flow/eco.tcl``) first takes hold padding out where
+an end misses setup and its worst path's padding cells hold more than the
+fast corner needs: one cell at a time, nearest the end first, while the hold
+slack through the cell less its own FF delay keeps 8 ps. The padding was
+placed on the global routes' estimates, which read the SM request registers'
+clock 25 ps later at FF than extraction does. Hold is then repaired where it
+misses, and setup only within 20 ps of closing. A slew repair in the same
+stage was tried and not kept: its 1,705 buffers left the router at 32
+violations.
 
 Sign-off target
 ---------------

@@ -164,36 +164,44 @@ Clock arrival
 ~~~~~~~~~~~~~
 
 The mean arrival of ``clk`` at the registers, from the level's ``clk`` pin,
-with extracted parasitics in function mode. This table is filled from the run
-record of each level's current layout. A cell that reads "see run record" has
-not been copied yet.
+with extracted parasitics in function mode and no derates. The chip balances
+the unit's ``clk`` pin to the top's figure. Each bank's own figure is its
+insertion delay, which the top's tree feeds early.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Registers
      - SS
      - TT
      - FF
      - Source
-   * - ``tlb_bank``
+   * - ``tlb_bank`` alone, from its pin
      - 182.7 ps
-     - see run record
+     - 137.6 ps (in the top)
      - 120.6 ps
-     - flow's final report at 52adfeb
-   * - ``tarpon_tlb``
-     - see run record
-     - see run record
-     - see run record
-     -
+     - flow's final report at 52adfeb; TT from the flat clock check
+   * - ``tarpon_tlb``, its own registers
+     - 480.5 ps
+     - 387.8 ps
+     - 338.4 ps
+     - flow's final report at a22213d; TT from the flat clock check
+   * - every register of both levels, flat
+     - 468.2 ps
+     - 379.8 ps
+     - 332.9 ps
+     - ``scripts/clock_levels.tcl`` on the flow's final netlists and parasitics at a22213d
 
 Pins
 ----
 
 Every signal pin is on M5, the south ones along the south edge and the north
 ones along the north edge. The groups of each edge follow each other from west
-to east with a 2 um gap, and each bus runs from bit 0 up. The order of the
-groups and of the ports in them is set by ``south_pins`` and ``north_pins`` in
+to east with a 2 um gap, and each bus runs from bit 0 up. On the south edge
+the scan inputs, request and clock groups fill the edge from its west end to
+the spine's middle (x = 166.3 um), and the response and scan outputs from
+there to its east end. The order of the groups and of the ports in them is
+set by ``south_west_pins``, ``south_east_pins`` and ``north_pins`` in
 ``flow/settings/tarpon_tlb.tcl``, and the span of each edge that they fill by
 ``flow/floorplan/tarpon_tlb.tcl``. The exact positions are in the LEF of the
 hand-off views.

@@ -147,7 +147,59 @@ which chained buffers again (-75.8 ps at the clock-tree stage against
 Result
 ------
 
-To be completed from the committed flow's run.
+Committed as a22213d with the clock nets routed first within a quarter over
+their span (``top_clock_first``): on the global routes the clock skew read
+151 ps where it had read up to 220 ps, and the worst clock slew at TT fell
+from 215 to 123 ps. The figures below are the flow's own extraction on each
+final database, and ``make flat-timing`` and the clock check of ``make
+signoff`` run on the flow's final netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 19811f7
+     - a22213d
+   * - Mean register arrival, top, SS / FF
+     - 601.2 / 376.3 ps
+     - 480.5 / 338.4 ps
+   * - Bank insertion, SS / FF
+     - 255.7 / 153.9 ps
+     - 182.7 / 120.6 ps (176.2 to 176.8 in each copy, flat)
+   * - Bank pins, SS (flat)
+     - 350 to 367 ps
+     - 286.5 to 289.3 ps
+   * - Port registers from the mean, SS / FF
+     - 15.2 / 10.4 ps
+     - 15.9 / 14.6 ps
+   * - Setup, SS, worst / total
+     - -131.3 ps / -110.9 ns
+     - -100.2 ps / -25.7 ns
+   * - Hold, worst of SS, TT, FF
+     - -8.3 ps
+     - +1.1 ps
+   * - Pins over the slew limit
+     - 17
+     - 62
+   * - Flat timing, func SS setup / FF hold
+     - -124.7 / -5.3 ps
+     - -93.2 / -5.2 ps
+   * - Every register of both levels, SS (flat)
+     - -
+     - mean 468.2 ps, 17.7 ps below to 40.0 ps above it
+   * - Every register of both levels, FF (flat)
+     - -
+     - mean 332.9 ps, 15.4 ps below to 33.9 ps above it
+
+The clock's common part fell by 120 ps at SS and 38 ps at FF. On the
+port paths that is about 12 ps of setup and 4 ps of FF hold, so the
+shorter clock alone did not close them: the larger gains came from taking
+out surplus hold padding (the request inputs) and from letting ready select
+last (the output register). The latency budget of the specification (440 ps
+at SS with the port registers within 10 ps of the mean) is not met by
+about 40 ps, and the request registers stay early at SS and late at FF.
+What is left, by group, is in ``signoff/pending``; the whole sign-off run
+of this layout is in ``runs/signoff_levels.rst`` (``top_whole3``).
 
 What failed or went unchecked
 -----------------------------

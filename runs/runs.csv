@@ -62,3 +62,19 @@ top_equiv_synth,tarpon_tlb,equiv,-,-,-,-,-,-,RTL against 1_synth.v with the synt
 top_equivalence,tarpon_tlb,equiv,-,-,-,-,-,-,RTL against 9_final.v with the box modules appended to the synthesis stages: equivalent in 17 s (undecided after 1084 s before)
 bank_equivalence,tlb_bank,equiv,-,-,-,-,-,-,RTL against 9_final.v with the same job: equivalent in 8 s
 top_equiv_fault,tarpon_tlb,equiv,-,-,-,-,-,-,cell _092328_ changed from AND2 to OR2 in a copy of 9_final.v: not equivalent in 36 s; first difference at bank input lk_valid[3]
+bank_tree_stock,tlb_bank,cts,-,-,-,-,-,-,stock LVT tree at a 45 ps aim: mean arrival 271.0 ps SS and 163.7 ps FF at the clock-tree stage; seven levels
+bank_tree_slvt60,tlb_bank,cts,-,-,-,-,-,-,SLVT x8 to x16f at 60 ps: 200.5 and 133.0 ps; a 70 ps aim gave 213.7 and 141.6 ps
+bank_tree_cluster,tlb_bank,final,4.9,0,3.1,0,0,-,SLVT with leaf clusters of 40 sinks within 50 um at 60 ps: 179.2 and 118.6 ps routed; 56.9 ps slew at TT
+bank_tree_55,tlb_bank,final,8.1,0,3.5,0,0,-,as bank_tree_cluster at a 55 ps aim: 182.7 and 120.6 ps; 46.2 ps at TT; committed 52adfeb
+bank_signoff_run6,tlb_bank,signoff,6.3,0,4.9,0,0,6877,whole sign-off at 52adfeb: SIGNOFF PASS with 27 checks (lock not compared: run from a second checkout); layout unchanged byte for byte since
+top_tree_bank,tarpon_tlb,cts,-136.5,-77206,0.3,-,-,-,new bank tree alone with SLVT top tree buffers: top registers about 590 ps at SS; global-route repair overflowed (17052) and read -514 ps; stopped
+top_tree_h,tarpon_tlb,cts,-119.5,-37332,6.0,-,-,-,BUFx24 trunk every 150 um and a fixed H to the bank pins: bank pins 300 ps and registers about 524 ps at SS; stopped in routing
+top_tree_register_root,tarpon_tlb,cts,-131.0,-,4.1,-,-,-,registers on a root buffer of their own: bank pins 288 ps but registers 533 ps; not taken
+top_tree_cluster,tarpon_tlb,groute,-289.6,-,-11.4,-,-,-,the bank's leaf clusters at the top: merge FIFO clock nets at 250 to 340 ps of slew on the global routes; not taken
+top_tree_distance,tarpon_tlb,cts,-114.9,-36951,0.6,-,-,-,60 um bound between tree cells: latency up to 625 ps; not taken
+top_tree_pins,tarpon_tlb,final,-98.5,-38795,-25.9,0,0,-,response pins east of the spine and 20% slew and load margins at placement: mean 510.6 ps SS and 357.2 ps FF; 162 pins over the slew limit (scan enable)
+top_release,tarpon_tlb,final,-68.9,-22299,-4.6,0,0,-,top_tree_pins with surplus hold padding taken out on the routed top: request inputs -116 to -30 ps
+top_ready_mux,tarpon_tlb,final,-67.0,-11931,5.0,0,0,-,ready selects the output register's value last and the scan enable is buffered at placement: ready paths -65.7 ps; 102 pins over the slew limit; 31.9 ps port skew at SS
+top_ready_tree,tarpon_tlb,cts,-75.8,-15549,0.8,-,-,-,eight BUFx12f at the centres of the ready loads: undone by setup repair; not taken
+top_eco_slew,tarpon_tlb,eco,-,-,-,-,32,-,repair_design in the routed ECO stage: 1705 buffers and 1220 resized cells; the router stayed at 32 violations; stopped
+top_clock_first,tarpon_tlb,final,-100.2,-25711,1.1,0,0,-,committed a22213d: clock nets routed first within a quarter over their span; mean 480.5 ps SS and 338.4 ps FF; port skew 15.9 ps; 62 pins over the slew limit
