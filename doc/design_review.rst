@@ -7,7 +7,8 @@ to R12 are from that review. The changes that followed (queue depth, fill
 flow control, invalidation, walk order and the latency count) were reviewed
 the same way and gave cases S1 to S6. The changes after the RTL freeze were
 reviewed the same way: the SM response path (M0 to M2) and the reset of the
-APB crossing (A1).
+APB crossing (A1). The closure of the top's timing gave findings C1 to C5,
+each worked from the reports of a routed layout.
 
 The fixes are in *Tarpon-TLB specification* and *Tarpon-TLB interface*. Bench
 runs are named by their plusargs (``+test=NAME``). A finding stays open until
@@ -294,6 +295,59 @@ the run or check that covers it has passed.
        with its own bench seed)
      - passed: 30 of 30 runs over random starts 2 and 4 to 12; 2 of 6 failed
        without the fix
+   * - C1
+     - The SM port budgets count from a reference register at the mean clock
+       arrival with the late derate to the capturing register with the
+       early one, without common-path credit. At a mean of 601 ps at SS and
+       376 ps at FF every SM port path lost about 60 ps to the derates, and
+       each SM input needed about 45 ps of padding at FF for hold.
+     - high
+     - A clock latency budget derived from the port budgets, a bank tree of
+       SLVT buffers in leaf clusters (256 to 183 ps), a trunk of BUFx24 and
+       a fixed H to the bank pins at the top (601 to 480 ps at SS, 376 to
+       338 ps at FF).
+     - ``runs/clock_latency.rst``; ``make signoff``'s clock check
+     - open: the budget of 440 ps at SS is missed by about 40 ps, and the
+       request registers sit early at SS and late at FF
+   * - C2
+     - ``sm_rsp_ready`` selected 585 register inputs through seven cells
+       (242 to 258 ps) and missed setup by up to 129 ps at SS.
+     - high
+     - M0 to M2: ready reaches 300 register inputs and selects their next
+       value last.
+     - the flow's extraction on each layout; sign-off's slack check
+     - open: -100 ps at a22213d (-66 ps on an earlier layout of the same
+       RTL); the ready tree takes about 190 ps
+   * - C3
+     - The south band was overfilled in its west two thirds while its east
+       third stayed empty, and 16 pins broke the 320 ps slew limit at the
+       ends of long coalescer wires.
+     - medium
+     - Response pins east of the spine's middle and request pins west of
+       it; slew and load repaired at placement with a fifth of each limit
+       in hand, the scan enable included; clock nets routed first.
+     - the flow's final limit report; sign-off's electrical check
+     - open: 62 pins over the limit at a22213d, mostly the scan enable into
+       the merge FIFOs and the coalescer's stage 1 inputs
+   * - C4
+     - Hold into and out of the spine's walk registers missed by up to
+       14.6 ps at FF, from a skew between the north band and the spine.
+     - medium
+     - The new tree, and a routed ECO stage that repairs hold wherever it
+       misses and takes out padding where the fast corner has more than
+       enough.
+     - the flow's extraction; sign-off's slack check
+     - passed in the flow: hold +1.1 ps at FF at a22213d
+   * - C5
+     - The project's own equivalence run on the top ended without an
+       answer after 1,084 s, because the stage files of synthesis named the
+       banks and SRAMs without defining them, so the hints were not read.
+     - medium
+     - The box definitions are appended to each stage file.
+     - ``make equivalence-tarpon_tlb`` in CI; a copy of the netlist with one
+       AND2 changed to an OR2
+     - passed: equivalent in 16 s at a22213d; not equivalent on the changed
+       copy
 
 Drain-first invalidation
 ------------------------

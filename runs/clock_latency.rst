@@ -1,5 +1,5 @@
 Clock latency of both levels, the SM port paths and the response ready (runs bank_tree_*, top_tree_*, top_release, top_ready_mux)
-================================================================================================================================
+=================================================================================================================================
 
 Question
 --------
