@@ -1137,22 +1137,22 @@ A row still to be measured waits for a run record of the current layouts.
      - 37,494 (run ``bank_signoff_run5`` at e55ccc3)
    * - bank outline and utilization, routed
      - 114 um, 62%
-     - 129.6 um square, 62.6% (run ``bank_signoff_run5`` at e55ccc3)
+     - 129.6 um square, 62.2% (``make signoff``'s utilization item on the layout of 52adfeb)
    * - placed WNS at SS, bank
      - not negative
      - +15.4 ps (run ``bank_place``, recorded at b03f9cb)
    * - placed WNS at SS, top
      - not negative
-     - to be measured
+     - -73.8 ps with ideal clocks (flow's placement stage at a22213d)
    * - SLVT share, each level
      - at most 35%
-     - to be measured
+     - bank 4.6%, top 24.0% (``scripts/slvt_share.tcl`` on the routed layouts of 52adfeb and a22213d)
    * - bank clock insertion delay
-     -
-     - to be measured
+     - 180 ps at SS (latency budget)
+     - 182.7 ps at SS, 120.6 ps at FF alone; 176.2 to 176.8 ps in each copy at the top, flat (flow's final report at 52adfeb, ``scripts/clock_levels.tcl`` at a22213d)
    * - port-register skew at SS and FF
      - 5% of the period or 30 ps
-     - to be measured
+     - bank 13.7 and 12.7 ps, top 15.9 and 14.6 ps (flow's final reports at 52adfeb and a22213d)
    * - static IR drop, bank plus top, each rail
      - 3%
      - to be measured

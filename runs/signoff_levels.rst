@@ -285,3 +285,27 @@ Flat timing on the flow's final netlists and parasitics of 19811f7
    shift  SS        484.8     -8.3     3265.8      103.6     3279.6       -8.3
    shift  FF        608.8     -5.3     3578.0       50.2     3566.4       -5.1
    FAIL flat timing: negative slack
+
+Bank on its new tree (bank_signoff_run6)
+----------------------------------------
+
+``signoff run signoff/tlb_bank.toml -j 6 --record`` at 52adfeb, from a
+second checkout of that commit so that the bench files being edited in the
+first could not reach it, took 31 minutes and ends SIGNOFF PASS with 27
+checks passing. The lock check was not applicable there (no copy of the
+locked limits beside that checkout); the limits files are the committed
+copies of the lock, which the top's run below compares and passes.
+
+::
+
+   slack setup/func/SS pass 0.00632 ns (at least 0), rs_credit to u_response.credits[1]$_SDFF_PP0_/D
+   slack hold/func/FF pass 0.004918 ns (at least 0), fl_ppn[17] to u_fill_replay.in_fill[36]$_DFF_P_/D
+   ir drop/VDD pass 0.44 % (at most 0.5), 3.08 mV at u_waiting_list.u_sram.u_ram (9.656, 97.824)
+   SIGNOFF PASS tlb_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Against ``bank_signoff_run5``: setup +3.6 to +6.3 ps at SS, hold +1.4 to
++4.9 ps at FF, cell area 6,953 to 6,877 um2, coverage 99.31% and 99.27%,
+mutants 93.3% and 95% as before, and the die-area goal of 16,900 um2 met
+at 16,796 um2. The bank's layout, netlist, LEF and Liberty rebuilt byte for
+byte at every later commit of this record (sha256 compared after each
+change to the shared stage scripts).
