@@ -306,6 +306,9 @@ copies of the lock, which the top's run below compares and passes.
 Against ``bank_signoff_run5``: setup +3.6 to +6.3 ps at SS, hold +1.4 to
 +4.9 ps at FF, cell area 6,953 to 6,877 um2, coverage 99.31% and 99.27%,
 mutants 93.3% and 95% as before, and the die-area goal of 16,900 um2 met
-at 16,796 um2. The bank's layout, netlist, LEF and Liberty rebuilt byte for
-byte at every later commit of this record (sha256 compared after each
-change to the shared stage scripts).
+at 16,796 um2. The bank's DEF, netlist, LEF and Liberty rebuilt byte for
+byte after each later change to the shared stage scripts (sha256 compared),
+and a clean checkout of dcc922b built in its own folder gave the same DEF
+and a GDS whose geometry KLayout's layout comparison finds identical (the
+stream's header dates differ). The same clean build gave the top's DEF of
+a22213d byte for byte.
