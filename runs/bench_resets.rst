@@ -161,7 +161,10 @@ Every APB access then waits without ``apb_pready``. This breaks the rule that
 a reset of either domain alone leaves no transfer half done. A state like
 this follows a scan shift, after which the specification asks for a reset
 without naming which. Clearing ``request`` whenever ``core_up`` is low would
-close it. The RTL is unchanged and the test stays in as a known miss.
+close it. The runs above are on the RTL before that change. Commit 61060f8
+made it (review case A1): ``make bench-random-start`` over random starts 2
+and 4 to 12 then passed 30 of 30 runs, and the same runs on the RTL before
+it failed 2 of 6 (starts 2 and 11).
 
 Mutations
 ---------
