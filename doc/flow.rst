@@ -577,8 +577,25 @@ routing and GDS), holds each level's final figures to ``signoff/pending``
 netlists, the project's layout checks (``make checks``) and ``signoff run
 --early`` on each placed DEF, and prints the wall time of every stage. From a
 clean build folder it took 24 minutes on eight threads, 17 of them in the
-top's stages (13 in its detailed route); the run record has the stages. It fails on an unconstrained endpoint, an SDC line that matches
+top's stages (13 in its detailed route); the run record has the stages.
+It fails on an unconstrained endpoint, an SDC line that matches
 nothing, an illegal macro, a supply pin on no net, an unrouted net, and on
 router markers or negative slack (setup or hold, either mode) that
 ``signoff/pending`` does not list under the level's ``routing`` or ``slack``
 check. A level that stops before its final report fails too.
+
+``make ci`` is the test command of the repository. It runs two lanes side by
+side: the sign-off command's bench, coverage and top mutant checks, and the
+layout lane (both levels to GDS, the flow check, the layout checks, early
+sign-off, scan shift, the unknown-start simulation and the equivalence of
+both routed netlists). The CI service took 1,912 s at ac50127. A clean
+checkout of dcc922b, built in its own folder on half the threads (four for
+layout, two for the checks) while a whole top sign-off ran beside it, passed
+15 of 15 steps in 53 minutes.
+
+These run outside CI, because each takes longer than CI's half hour allows:
+the bank's mutants (25 minutes), the whole sign-off runs (31 minutes for the
+bank, about 2.5 hours for the top), flat timing (about 2 minutes a session),
+the summed IR drop (it reads both whole runs), the four-bank bench, the
+random-start reset runs and the protocol models. ``make signoff`` runs all of
+them but the models.
