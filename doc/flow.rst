@@ -597,5 +597,6 @@ These run outside CI, because each takes longer than CI's half hour allows:
 the bank's mutants (25 minutes), the whole sign-off runs (31 minutes for the
 bank, about 2.5 hours for the top), flat timing (about 2 minutes a session),
 the summed IR drop (it reads both whole runs), the four-bank bench, the
-random-start reset runs and the protocol models. ``make signoff`` runs all of
-them but the models.
+random-start reset runs and the protocol models. ``make signoff`` runs the
+whole sign-off runs, flat timing and the summed IR drop; the four-bank bench,
+the random-start reset runs and the models are run by their own targets.
