@@ -312,3 +312,42 @@ and a clean checkout of dcc922b built in its own folder gave the same DEF
 and a GDS whose geometry KLayout's layout comparison finds identical (the
 stream's header dates differ). The same clean build gave the top's DEF of
 a22213d byte for byte.
+
+Top on the new clock and response path (top_whole3)
+---------------------------------------------------
+
+``signoff run signoff/tarpon_tlb.toml -j 8 --record`` at 93ba404, whose
+layout is that of a22213d, from a second checkout of that commit; 2 hours 37
+minutes. It ends SIGNOFF FAIL with 26 checks passing, slack and electrical
+open under their pending rows, and levels failed::
+
+   OPEN  electrical   6 of 13 items passed
+         fail slew/func/SS: 54 pins over; worst u_coalescer.u_stage_3.q[348]$_DFF_P_/D 0.595 ns (at most 0.32)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: axi_arready
+   OPEN  slack        32 of 36 items passed
+         fail setup/func/SS: -0.10106 ns (at least 0), sm_rsp_ready to u_merge.ready_toggle_q[7]$_DFF_P_/D; 822 of 51395 endpoints miss, by 20 ns in all
+         fail setup/func/TT: -0.024639 ns (at least 0), sm_rsp_ready to u_merge.ready_toggle_q[7]$_DFF_P_/D; 5 of 51395 endpoints miss
+         fail hold/func/FF: -0.002289 ns (at least 0), sm_req_vpn[506] to u_request_input.request_vpn_q[506]$_DFF_P_/D; 12 of 51389 endpoints miss
+   PASS  clocks       16 of 16 items passed
+         port_skew/func/SS/clk 0.016048 ns (at most 0.037037); slew/func/TT 40.683 ps (at most 60)
+   PASS  ir           2 of 2 items passed (1.79% VDD, 1.54% VSS)
+   FAIL  levels       0 of 1 items passed
+         fail tlb_bank: build/signoff/tlb_bank/report.json says PASS, but changed since: rtl/top/tarpon_merge.sv, rtl/control/tarpon_apb_port.sv
+   PASS  goals        3 of 3 items passed (die area 232,076 um2, at most 240,000)
+   SIGNOFF FAIL tarpon_tlb (not signed off): 26 passed; failed: levels; open: slack, electrical
+
+The other passing checks: lock, size (78,395 cells at synthesis), structure,
+design, bench (3.983 lookups a cycle, latency 10 and 14), equiv, rtl,
+coverage (99.80% of lines, 99.40% of branches), gatesim (24 of 24),
+mutants (90% and 85%), placement, crossings, grid, lvs, power (474.3 mW at
+TT), drc, parasitics, corners, macros, exceptions, constrained, sdc and
+routing. The levels check reads the bank's whole run, and the bank's bench
+files include the top RTL, which changed after ``bank_signoff_run6``; the
+bank's own layout did not change.
+
+Against ``top_whole2`` (19811f7): setup -129.0 to -101.1 ps at SS and 2,138
+to 822 failing endpoints (101.8 to 20 ns in all), -32.6 to -24.6 ps at TT;
+hold -7.2 ps at SS and -14.6 ps at FF to +19.3 ps at SS and -2.3 ps at FF;
+port registers 23.3 to 16.0 ps from a mean of 502 ps (was about 610); clock
+slew at the register pins 40.7 ps at TT; slew 16 to 54 pins over the limit;
+IR drop 1.80% to 1.79% on VDD; power 465.9 to 474.3 mW.

@@ -38,7 +38,7 @@ and the tracking of `build/` only.
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
 | Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
 | Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `bank_signoff_run6` at 52adfeb |
-| Coverage, top | 90% of lines and branches | passes (figures in `runs/signoff_levels.rst`) | `top_whole3` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `top_whole3` |
 | Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `bank_signoff_run6` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | `top_whole3` |
 | Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `top_whole3` |
@@ -50,19 +50,20 @@ and the tracking of `build/` only.
 | Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 37,500 | 37,494 | same run |
 | Bank clock insertion, SS / FF | 180 ps at SS | 182.7 / 120.6 ps | flow's final report at 52adfeb |
-| Top cells at synthesis | planned 78,200 | see `runs/signoff_levels.rst` | `top_whole3` size check |
+| Top cells at synthesis | planned 78,200 | 78,395 | `top_whole3` size check |
 | Top die area | at most 240,000 um2 | 232,077 um2 | `top_whole3` goals check |
 | Top routing | no marker, no open or short | passes | `top_whole3` |
 | Top setup slack, SS | at least 0 | -101.1 ps (822 of 51,395 endpoints, 20 ns in all), -24.6 ps at TT | `top_whole3` |
 | Top hold slack | at least 0 | -2.3 ps at FF (12 endpoints, SM request inputs) | same run |
 | Top slew limit, SS | 320 ps | 54 pins over, worst 595 ps | same run |
 | Top port buffers | a buffer at each switching port | `axi_arready` meets logic directly | same run |
-| Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | DRC, LVS, grid, placement, crossings pass; the rest in `runs/signoff_levels.rst` | `top_whole3` |
-| Top power, workload at TT | none | see `runs/signoff_levels.rst` | same run |
+| Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | `top_whole3` |
+| Top power, workload at TT | none | 474.3 mW, each bank at the 47.22 mW of its own run | same run |
 | Top equivalence and RTL match (sign-off, scan held off) | pass | pass | `top_whole3` |
 | Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.79% VDD, 1.54% VSS | `top_whole3` |
 | Summed IR drop at the banks' pins, both levels | at most 3% | see `runs/signoff_levels.rst` | `make ir-sum` on `bank_signoff_run6` and `top_whole3` |
-| Port registers from the mean clock arrival | within 37 ps (5% of the period) | see `runs/signoff_levels.rst` | `top_whole3` clocks check |
+| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 16.0 ps at SS, 13.6 at TT, 14.8 at FF | `top_whole3` clocks check |
+| Clock slew at the register pins, TT | at most 60 ps | 40.7 ps | same check |
 | Top mean clock arrival, SS / FF | 440 / 310 ps (latency budget) | 480.5 / 338.4 ps | flow's final report at a22213d |
 | Every register of both levels from the mean, SS / FF | within 37 ps | 17.7 below to 40.0 above / 15.4 below to 33.9 above | `scripts/clock_levels.tcl` on the flow's final parasitics at a22213d |
 | SLVT share | at most 35% | bank 4.6%, top 24.0% | `scripts/slvt_share.tcl` at 52adfeb and a22213d |
