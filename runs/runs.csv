@@ -78,3 +78,4 @@ top_ready_mux,tarpon_tlb,final,-67.0,-11931,5.0,0,0,-,ready selects the output r
 top_ready_tree,tarpon_tlb,cts,-75.8,-15549,0.8,-,-,-,eight BUFx12f at the centres of the ready loads: undone by setup repair; not taken
 top_eco_slew,tarpon_tlb,eco,-,-,-,-,32,-,repair_design in the routed ECO stage: 1705 buffers and 1220 resized cells; the router stayed at 32 violations; stopped
 top_clock_first,tarpon_tlb,final,-100.2,-25711,1.1,0,0,-,committed a22213d: clock nets routed first within a quarter over their span; mean 480.5 ps SS and 338.4 ps FF; port skew 15.9 ps; 62 pins over the slew limit
+top_whole3,tarpon_tlb,signoff,-101.1,-20000,-2.3,0,0,19158,whole sign-off at 93ba404 (layout of a22213d): SIGNOFF FAIL; 26 pass; slack and electrical open; levels failed because the bank run predates the top RTL in its bench; 54 slew pins and axi_arready without a port buffer
