@@ -930,11 +930,11 @@ pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
    * - mean at the registers, SS / FF
      - 440 / 310 ps
      - 601 / 376 ps
-     - 488 / 343 ps
+     - 481 / 338 ps
 
 The built figures are the flow's own at the clock-tree stage for the parts
 and its final report for the means (``runs/clock_latency.rst``). The built
-tree is 48 ps over the budget at SS: 150 um of wire between repeaters costs
+tree is 41 ps over the budget at SS: 150 um of wire between repeaters costs
 40 to 74 ps a stage at SS, and shorter steps did not lower it. The request
 inputs' remaining misses follow from that and from their registers' distance
 to the mean, which is early at SS and late at FF.
