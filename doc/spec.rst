@@ -87,13 +87,14 @@ Each level is divided into units, one RTL instance or two each.
 The plan sized each unit by hand from its registers, at 35,000 cells for the
 top and 32,000 for each bank. The first synthesis replaced those estimates,
 and the outlines of both levels were derived from it (*Floorplan, power grid
-and budgets*, "Bank outline"). The sizes are now 78,205 cells for the top and
-37,494 for each bank, 378,157 for the whole unit. No logic was added or taken
+and budgets*, "Bank outline"). The sizes are now 78,395 cells for the top and
+37,494 for each bank, 378,347 for the whole unit. No logic was added or taken
 out to meet the plan.
 
 The two tables below are printed by ``scripts/cells_by_unit.py`` from each
-level's synthesized netlist (``build/flow/LEVEL/1_synth.v``) at commit
-6f9596b, whose RTL is, for synthesis, that of the RTL freeze. Flops, clock
+level's synthesized netlist (``build/flow/LEVEL/1_synth.v``): the top at
+a22213d, whose SM response merge changed after the RTL freeze, and the bank
+at 6f9596b, whose netlist has not changed since. Flops, clock
 gates and SRAMs inside a unit carry it in their instance names. Any other cell
 is counted with the unit of most of its loads, so next-state logic goes with
 the registers it feeds, and a cell that feeds only ports or banks goes with
@@ -118,25 +119,25 @@ Top, ``tarpon_tlb``:
      - ``u_request_input``
      - 2,431
      - 2
-     - 1,203
+     - 1,202
      - 10
-     - 3,646
+     - 3,645
      - 4,000
    * - coalescer
      - ``u_coalescer``
      - 6,692
      - 4
-     - 7,549
-     - 25,202
-     - 39,447
+     - 7,527
+     - 25,250
+     - 39,473
      - 14,000
    * - issue
      - ``u_issue``
      - 50
      - 0
-     - 60
-     - 136
-     - 246
+     - 58
+     - 132
+     - 240
      - 1,500
    * - spine registers
      - ``u_spine``
@@ -148,27 +149,27 @@ Top, ``tarpon_tlb``:
      - not planned
    * - response merge
      - ``u_merge``
-     - 6,318
+     - 6,314
      - 72
-     - 1,772
-     - 5,959
-     - 14,121
+     - 1,518
+     - 6,408
+     - 14,312
      - 7,500
    * - walker
      - ``u_walker``
      - 5,773
      - 65
-     - 1,566
-     - 8,643
-     - 16,047
+     - 1,565
+     - 8,556
+     - 15,959
      - 5,000
    * - control
      - ``u_control``
      - 2,007
      - 64
-     - 394
-     - 1,506
-     - 3,971
+     - 388
+     - 1,580
+     - 4,039
      - 3,000
    * - cells of the level itself
      -
@@ -180,11 +181,11 @@ Top, ``tarpon_tlb``:
      - not planned
    * - total
      -
-     - 23,779
+     - 23,775
      - 216
-     - 12,710
-     - 41,500
-     - 78,205
+     - 12,424
+     - 41,980
+     - 78,395
      - 35,000
 
 Macros and hard blocks, not counted: 2 ``fakeram7_128x64``, 8 ``tlb_bank``.
@@ -1131,7 +1132,7 @@ A row still to be measured waits for a run record of the current layouts.
      - Result
    * - cells, top, synthesis
      - 35,000 planned
-     - 78,205 (run ``top_whole2`` at 19811f7)
+     - 78,395 (run ``top_whole3`` at 93ba404)
    * - cells, bank, synthesis
      - 32,000 planned
      - 37,494 (run ``bank_signoff_run5`` at e55ccc3)
