@@ -1159,7 +1159,7 @@ A row still to be measured waits for a run record of the current layouts.
      - to be measured
    * - hit latency, worst bank (``+test=latency``)
      - 10 planned, at most 11
-     - 10 (run ``top_whole2`` at 19811f7)
+     - 10 (run ``top_whole3`` at 93ba404)
    * - hit lookups a cycle (``+test=workload``)
      - at least 3.4
-     - 3.983 (run ``top_whole2`` at 19811f7)
+     - 3.983 (run ``top_whole3`` at 93ba404)
