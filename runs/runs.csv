@@ -79,3 +79,6 @@ top_ready_tree,tarpon_tlb,cts,-75.8,-15549,0.8,-,-,-,eight BUFx12f at the centre
 top_eco_slew,tarpon_tlb,eco,-,-,-,-,32,-,repair_design in the routed ECO stage: 1705 buffers and 1220 resized cells; the router stayed at 32 violations; stopped
 top_clock_first,tarpon_tlb,final,-100.2,-25711,1.1,0,0,-,committed a22213d: clock nets routed first within a quarter over their span; mean 480.5 ps SS and 338.4 ps FF; port skew 15.9 ps; 62 pins over the slew limit
 top_whole3,tarpon_tlb,signoff,-101.1,-20000,-2.3,0,0,19158,whole sign-off at 93ba404 (layout of a22213d): SIGNOFF FAIL; 26 pass; slack and electrical open; levels failed because the bank run predates the top RTL in its bench; 54 slew pins and axi_arready without a port buffer
+bank_signoff_run7,tlb_bank,signoff,6.3,0,4.9,0,0,6877,whole sign-off at 93ba404 (the top's commit): SIGNOFF PASS with 28 checks; lock passes
+top_levels3,tarpon_tlb,signoff,-,-,-,-,-,-,--only levels at 93ba404 after bank_signoff_run7: passes
+ir_sum3,both,signoff,-,-,-,-,-,-,make ir-sum on bank_signoff_run7 and top_whole3: 2.229% VDD and 1.933% VSS (at most 3%)

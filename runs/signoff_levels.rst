@@ -351,3 +351,23 @@ hold -7.2 ps at SS and -14.6 ps at FF to +19.3 ps at SS and -2.3 ps at FF;
 port registers 23.3 to 16.0 ps from a mean of 502 ps (was about 610); clock
 slew at the register pins 40.7 ps at TT; slew 16 to 54 pins over the limit;
 IR drop 1.80% to 1.79% on VDD; power 465.9 to 474.3 mW.
+
+Bank on the same commit and the top's levels check (bank_signoff_run7, top_levels3)
+-----------------------------------------------------------------------------------
+
+``signoff run signoff/tlb_bank.toml -j 12 --record`` at 93ba404, the
+top's commit, took 29 minutes and ends SIGNOFF PASS with 28 checks passing,
+lock included; its figures equal those of ``bank_signoff_run6`` (setup
++6.3 ps, hold +4.9 ps, IR 0.44%, coverage 99.31% and 99.27%, mutants 93.3%
+and 95%). The top's levels check then passes on its own (``signoff run
+signoff/tarpon_tlb.toml --only levels``, run ``top_levels3``)::
+
+   PASS  levels       1 of 1 items passed, 39 s
+
+So on 93ba404 the bank is signed off, and the top passes every check but
+slack and electrical, which stand open under their pending rows.
+
+The drop summed at the banks' pins (``make ir-sum`` on these two runs)::
+
+   PASS VDD  0.440 % + 1.789 % = 2.229 % (at most 3)
+   PASS VSS  0.431 % + 1.501 % = 1.933 % (at most 3)

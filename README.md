@@ -13,14 +13,15 @@ invalidations over APB.
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
 times, layout of commit a22213d. **The design is not signed off.** The bank
-`tlb_bank` is signed off: its whole sign-off run gives SIGNOFF PASS with 27
-checks passing (run `bank_signoff_run6` at 52adfeb; its layout rebuilds
-unchanged at every later commit). The top's whole sign-off run on the
-layout of a22213d (run `top_whole3`, commit 93ba404) leaves two checks open:
-slack (setup -101.1 ps at SS, hold -2.3 ps at FF) and electrical (54 pins
-over the slew limit, and one port without a buffer). Every other check
-passes, among them DRC, LVS, routing, IR drop, equivalence, the RTL match,
-gate-level runs, coverage and mutants.
+`tlb_bank` is signed off: its whole sign-off run on commit 93ba404 gives
+SIGNOFF PASS with 28 checks passing (run `bank_signoff_run7`). The top's
+whole sign-off run on the same commit (run `top_whole3`, layout of a22213d)
+leaves two checks open: slack (setup -101.1 ps at SS, hold -2.3 ps at FF)
+and electrical (54 pins over the slew limit, and one port without a
+buffer). Every other check passes, among them DRC, LVS, routing, IR drop,
+equivalence, the RTL match, gate-level runs, coverage and mutants; its
+levels check, which failed in that run on the bank run's age, passed once
+`bank_signoff_run7` stood (run `top_levels3`).
 
 ## Targets and results
 
@@ -37,15 +38,15 @@ and the tracking of `build/` only.
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
 | Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
-| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `bank_signoff_run6` at 52adfeb |
+| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `bank_signoff_run7` at 93ba404 |
 | Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `top_whole3` |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `bank_signoff_run6` |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `bank_signoff_run7` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | `top_whole3` |
 | Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `top_whole3` |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `bank_signoff_run6` |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `bank_signoff_run7` |
 | Bank hold slack, FF | at least 0 | +4.9 ps | same run |
 | Bank utilization | 62% | 62.2% | `make signoff`'s utilization item on the layout of 52adfeb |
-| Bank die area | at most 16,900 um2 | 16,796 um2 | `bank_signoff_run6` goals check |
+| Bank die area | at most 16,900 um2 | 16,796 um2 | `bank_signoff_run7` goals check |
 | Bank static IR drop | at most 0.5% | 0.44% VDD, 0.43% VSS (estimate, SRAM power from the specification) | same run |
 | Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 37,500 | 37,494 | same run |
@@ -61,7 +62,7 @@ and the tracking of `build/` only.
 | Top power, workload at TT | none | 474.3 mW, each bank at the 47.22 mW of its own run | same run |
 | Top equivalence and RTL match (sign-off, scan held off) | pass | pass | `top_whole3` |
 | Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.79% VDD, 1.54% VSS | `top_whole3` |
-| Summed IR drop at the banks' pins, both levels | at most 3% | see `runs/signoff_levels.rst` | `make ir-sum` on `bank_signoff_run6` and `top_whole3` |
+| Summed IR drop at the banks' pins, both levels | at most 3% | 2.23% VDD, 1.93% VSS | `make ir-sum` on `bank_signoff_run7` and `top_whole3` |
 | Port registers from the mean clock arrival | within 37 ps (5% of the period) | 16.0 ps at SS, 13.6 at TT, 14.8 at FF | `top_whole3` clocks check |
 | Clock slew at the register pins, TT | at most 60 ps | 40.7 ps | same check |
 | Top mean clock arrival, SS / FF | 440 / 310 ps (latency budget) | 480.5 / 338.4 ps | flow's final report at a22213d |
