@@ -82,3 +82,4 @@ top_whole3,tarpon_tlb,signoff,-101.1,-20000,-2.3,0,0,19158,whole sign-off at 93b
 bank_signoff_run7,tlb_bank,signoff,6.3,0,4.9,0,0,6877,whole sign-off at 93ba404 (the top's commit): SIGNOFF PASS with 28 checks; lock passes
 top_levels3,tarpon_tlb,signoff,-,-,-,-,-,-,--only levels at 93ba404 after bank_signoff_run7: passes
 ir_sum3,both,signoff,-,-,-,-,-,-,make ir-sum on bank_signoff_run7 and top_whole3: 2.229% VDD and 1.933% VSS (at most 3%)
+signoff_dry3,both,signoff,-87.0,-,-6.7,-,-,-,make signoff-dry on bank_signoff_run7 and top_whole3: 9 of 11 pass; flat timing and the clock check fail

@@ -371,3 +371,28 @@ The drop summed at the banks' pins (``make ir-sum`` on these two runs)::
 
    PASS VDD  0.440 % + 1.789 % = 2.229 % (at most 3)
    PASS VSS  0.431 % + 1.501 % = 1.933 % (at most 3)
+
+The project's own items of ``make signoff`` on these two runs (``make
+signoff-dry RELEASE_BANK_RUN=build/signoff/tlb_bank
+RELEASE_TOP_RUN=build/signoff/tarpon_tlb``, 254 s)::
+
+   FAIL flat_timing: worst setup -87.0 ps (func SS), worst hold -6.7 ps (func FF), 4 sessions
+   PASS ir_sum: bank + top per rail: VDD 0.440 + 1.789 = 2.229 %, VSS 0.431 + 1.501 = 1.933 % (limit 3 %)
+   PASS scan_shift: 37 chains at 2 levels, 2368 bits checked, 0 unknown, 0 wrong
+   PASS unknown_start: 4 of 4 runs pass (routed netlist and RTL of each level)
+   PASS layout_checks: 26 of 26 checks pass
+   PASS equivalence_tlb_bank: tlb_bank equivalence exit 0 after 7 s
+   PASS equivalence_tarpon_tlb: tarpon_tlb equivalence exit 0 after 15 s
+   PASS bank_utilization: 62.2% (target 62%, held to 60 to 64)
+   PASS slvt_share: tlb_bank 4.6%, tarpon_tlb 24.0% (limit 35%)
+   PASS channel_widths: 10 channels, widest 10.80 um, 0 cells in them, 0 failed (limit 12 um)
+   FAIL clock_levels: SS insertion 489.8 ps, spread 57.4 ps (-18.5/+38.9 about the mean), banks 175.8 to 176.4 ps from their pins; FF insertion 352.6 ps, spread 50.0 ps (-16.8/+33.2 about the mean), banks 117.5 to 117.9 ps from their pins; limit 37.0 ps from the mean
+   signoff: 9 passed, 2 failed, 254 s
+
+The flat figures by path group::
+
+   mode   corner    setup     hold  into_bank  into_bank  from_bank  from_bank
+   func   SS        -87.0     14.6       64.6      100.3      -50.5       35.6
+   func   FF         18.7     -6.7      308.4       43.3      242.7       14.2
+   shift  SS        483.4     14.6     3323.8      100.3     3208.7       35.6
+   shift  FF        584.9     -6.7     3567.6       43.3     3502.0       14.2

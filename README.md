@@ -66,10 +66,10 @@ and the tracking of `build/` only.
 | Port registers from the mean clock arrival | within 37 ps (5% of the period) | 16.0 ps at SS, 13.6 at TT, 14.8 at FF | `top_whole3` clocks check |
 | Clock slew at the register pins, TT | at most 60 ps | 40.7 ps | same check |
 | Top mean clock arrival, SS / FF | 440 / 310 ps (latency budget) | 480.5 / 338.4 ps | flow's final report at a22213d |
-| Every register of both levels from the mean, SS / FF | within 37 ps | 17.7 below to 40.0 above / 15.4 below to 33.9 above | `scripts/clock_levels.tcl` on the flow's final parasitics at a22213d |
+| Every register of both levels from the mean, SS / FF | within 37 ps | 18.5 below to 38.9 above / 16.8 below to 33.2 above (means 489.8 and 352.6 ps) | `make signoff-dry`, same runs |
 | SLVT share | at most 35% | bank 4.6%, top 24.0% | `scripts/slvt_share.tcl` at 52adfeb and a22213d |
-| Flat timing across both levels | closes in every mode | func setup -93.2 ps at SS, hold -5.2 ps at FF; out of the banks -48.3 ps; shift setup passes | `make flat-timing` at a22213d |
-| Scan shift through every chain, routed netlists | passes | 37 chains at two levels, all pass | CI `scan_shift` on a clean checkout of dcc922b |
+| Flat timing across both levels | closes in every mode | func setup -87.0 ps at SS, hold -6.7 ps at FF; out of the banks -50.5 ps; shift setup passes | `make signoff-dry` on `bank_signoff_run7` and `top_whole3` |
+| Scan shift through every chain, routed netlists | passes | 37 chains at two levels, 2,368 bits, all pass | CI `scan_shift` on a clean checkout of dcc922b; `make signoff-dry` |
 | No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | CI `unknown_start`, same checkout |
 | Bank routed netlist equal to RTL | proved | proved in 7 s | CI `bank_equivalence`, same checkout |
 | Top routed netlist equal to RTL | proved | proved in 16 s | CI `top_equivalence`, same checkout |
@@ -117,12 +117,13 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   on the routed top did not converge in the router. `axi_arready` lost its
   port buffer in the placement stage's repairs.
 - The clock latency budget of 440 ps at SS is missed by about 40 ps; every
-  register of both levels lies within 40 ps of the common mean at SS, 3 ps
+  register of both levels lies within 39 ps of the common mean at SS, 2 ps
   over the 37 ps that `make signoff` holds it to.
-- Flat timing misses as the top does, and out of the banks by 48.3 ps
+- Flat timing misses as the top does, and out of the banks by 50.5 ps
   (the far pair's response valid into the merge's precomputed grant).
-- `make signoff` has not been run whole from a clean checkout; its parts
-  ran as the rows above name.
+- `make signoff` has not been run whole from a clean checkout. Its parts
+  ran on 93ba404: both whole runs, and `make signoff-dry` on them, which
+  passes 9 of its 11 items and fails flat timing and the clock check.
 
 ## Use
 
