@@ -457,7 +457,7 @@ fails on any FAIL. The result file is kept only when every check passed.
      - every Liberty copy carries the typical-view note where the level
        contains SRAMs or hardened blocks
 
-When the views were last built, all 19 checks passed on both levels:
+``make views`` on the layouts of 93ba404 (bank of 52adfeb, unchanged) passed all 19 checks on both levels, 38 lines; the figures below are from the earlier build of the same checks and were not read again:
 
 .. list-table::
    :header-rows: 1
