@@ -27,18 +27,19 @@ set repair_setup [expr {$setup < 0 && $setup >= -$eco_reach}]
 if {$setup < -$eco_reach} {
   puts [format "routed: a setup miss of %.1f ps is beyond a repair round (%d ps)" $setup $eco_reach]
 }
-set repaired [expr {$setup < 0 || $hold < 0}]
+set repaired [expr {$setup < 0 || $hold < $eco_hold_margin}]
 if {$repaired} {
   remove_fillers
   global_route -start_incremental
   if {$setup < 0} {
     release_hold $release_margin
   }
-  # New cells have no parasitics until the next extraction, so hold is repaired only to zero,
-  # a fast buffer needs twice the usual setup reserve, and setup is repaired a few ps past zero.
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin 0
-    pad_hold 0 [expr {2 * $hold_fix_setup_reserve}] $hold_fix_buffer {}
+  # New cells have no parasitics until the next extraction, so hold is repaired only to the
+  # level's ECO margin (zero unless its settings name more), a fast buffer needs twice the
+  # usual setup reserve, and setup is repaired a few ps past zero.
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+    pad_hold $eco_hold_margin [expr {2 * $hold_fix_setup_reserve}] $hold_fix_buffer {}
   }
   if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin

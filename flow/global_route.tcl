@@ -66,6 +66,16 @@ foreach scene $corners {
   report_checks -path_delay min -scenes $scene -group_path_count 10 -sort_by_slack -digits 1 > $reports/7_groute_hold_$scene.rpt
 }
 report_wire_length -summary -global_route > $reports/7_groute_wire.rpt
+# Slew and load on the global routes, with the ports that placement repairs free (the scan
+# enable) free here too, as sign-off sees them.
+foreach {port value} $place_case_lifted {
+  unset_case_analysis [get_ports $port]
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/7_groute_limits.rpt
+puts "global route: [sta::max_slew_violation_count] pins over the slew limit"
+foreach {port value} $place_case_lifted {
+  set_case_analysis $value [get_ports $port]
+}
 puts "global route, after repair:"
 report_worst_slack -max -digits 1
 report_tns -digits 1

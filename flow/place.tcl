@@ -2,16 +2,74 @@ set from_stage 5_2_stitch
 source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The ports whose net meets one buffer: an input's only load, or an output's driver.
+proc ports_with_buffers {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[is_buffered_port $bterm]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+proc is_buffered_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return 0
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return 0
+  }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  return [get_property [get_lib_cells [$master getName]] is_buffer]
+}
+
+# Puts a buffer back on each of the named ports that has lost it, of the kind that most ports
+# have, and names the ports.
+proc restore_port_buffers {names} {
+  set block [ord::get_db_block]
+  set count [dict create]
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {[is_buffered_port $bterm]} {
+      dict incr count [[[[lindex [[$bterm getNet] getITerms] 0] getInst] getMaster] getName]
+    }
+  }
+  set cell [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+  set restored {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {![is_buffered_port $bterm]} {
+      insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -buffer_name port_buffer
+      lappend restored $name
+    }
+  }
+  puts "port buffers: [llength $restored] restored ([join $restored { }])"
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
+set buffered_ports [ports_with_buffers]
+# Ports that the functional mode holds by case analysis (the scan enable) are repaired with
+# the level lifted, so that the repair sees their slew, which sign-off checks.
+foreach {port value} $place_case_lifted {
+  unset_case_analysis [get_ports $port]
+}
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin {*}$place_repair_options
+foreach {port value} $place_case_lifted {
+  set_case_analysis $value [get_ports $port]
+}
 detailed_placement
 
 # SETUP REPAIR
 # Clocks are ideal until the tree is built; the port budgets count from the registers.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+# Setup repair may take out a port's buffer, and a port must meet a buffer, not logic.
+restore_port_buffers $buffered_ports
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -71,11 +71,15 @@ set clock_wire_layer M5
 set place_slew_margin 0
 set place_cap_margin 0
 set place_repair_options {}
+# Ports that the functional constraints hold by case analysis and placement repairs as free,
+# each with its functional level.
+set place_case_lifted {}
 # Hold is repaired 6 ps past zero at the fast corner, because flat timing reads hold inside a
 # block 4 to 6 ps worse than the block alone.
 set setup_margin 0
 set eco_setup_margin 5
 set release_margin 8                      ;# ps of hold slack at the fast corner kept when padding is taken out
+set eco_hold_margin 0                     ;# ps of hold slack at the fast corner that a routed repair round aims for
 set eco_reach 20                          ;# ps of miss that a repair round on routed wires takes on
 set hold_margin 6
 set hold_fix_buffer BUFx2_ASAP7_75t_SL

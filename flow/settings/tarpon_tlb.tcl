@@ -103,8 +103,13 @@ set port_register_strips {
 set place_slew_margin 20
 set place_cap_margin 20
 # The scan enable is held by case analysis in the functional constraints, and would else
-# keep its 24,000 loads on chains of single buffers.
-set place_repair_options -case_ports
+# keep its 24,000 loads on chains of single buffers; its slew counts at sign-off, so the
+# repair sees it free. Wires are cut at 70 um: on the routed top a buffer's slew reached the
+# 320 ps limit at about 150 um of wire (BUFx2 172 um 406 ps, BUFx4 165 um 399 ps, BUFx6f
+# 264 um 656 ps), the router took up to 2.15 times a net's placed span through the south
+# band (123 um placed, 264 um routed), and placement estimated those nets at 100 to 120 ps.
+set place_repair_options {-case_ports -max_wire_length 70}
+set place_case_lifted {scan_en 0}
 
 # SCAN CHAINS
 # Chains 0 to 31 on clk, chain k through chain k % 4 of bank k / 4; chain 32 on pclk.
@@ -131,6 +136,12 @@ set groute_repairs {setup pad}
 # over its span.
 set clock_route_stretch 1.25
 set route_congestion -allow_congestion
+# Sign-off's extraction reads the SM request inputs' hold at FF 3 to 4 ps below the flow's,
+# and flat timing another 4 to 5 ps below the top alone (run top_whole3: -2.3 and -6.7 ps
+# where the flow read +1.1), so the routed rounds aim for 10 ps of hold; an end that misses
+# setup as well gets no padding from them.
+set eco_hold_margin 10
+set release_margin 10
 
 # UPPER LAYERS
 # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis. They carry
