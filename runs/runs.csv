@@ -83,3 +83,7 @@ bank_signoff_run7,tlb_bank,signoff,6.3,0,4.9,0,0,6877,whole sign-off at 93ba404 
 top_levels3,tarpon_tlb,signoff,-,-,-,-,-,-,--only levels at 93ba404 after bank_signoff_run7: passes
 ir_sum3,both,signoff,-,-,-,-,-,-,make ir-sum on bank_signoff_run7 and top_whole3: 2.229% VDD and 1.933% VSS (at most 3%)
 signoff_dry3,both,signoff,-87.0,-,-6.7,-,-,-,make signoff-dry on bank_signoff_run7 and top_whole3: 9 of 11 pass; flat timing and the clock check fail
+top_wire100,tarpon_tlb,final,-118.4,-32487,1.1,0,0,-,placement cuts wires at 100 um and repairs the scan enable free: 19 pins over the slew limit but a gated clock branch at 291 ps; not taken (runs/top_slew_wires.rst)
+top_wire70,tarpon_tlb,final,-74.6,-26023,1.1,0,0,-,committed c1b887f: wires cut at 70 um at placement and the scan enable repaired free; axi_arready buffered again; 30 pins over the slew limit; request inputs -36.0 ps; mean clock 515.9 ps SS
+top_wire70_cts,tarpon_tlb,final,-100.7,-18216,0.6,0,0,-,top_wire70 with slew and wire length repaired again after the tree: 6350 buffers and -361.7 ps at the tree stage; 18 pins over the slew limit and a gated clock branch at 330 ps; not taken
+top_repeaters,tarpon_tlb,final,-114.3,-27265,-0.8,0,0,-,top_wire70 with a repeater on each net over the slew limit on the global routes (10) and ports meeting buffers alone counted as buffered: 17 pins over the slew limit; not taken
