@@ -424,7 +424,9 @@ Invalidation
 ------------
 
 A write to INVALIDATE sets BUSY. The coalescer launches no new lookup until
-BUSY clears, and requests taken meanwhile wait in the coalescer. Every lookup
+BUSY clears, and requests taken meanwhile wait in the coalescer: up to five
+warps, one each in the request register, the skid register and leader stages
+0 to 2, before ``sm_req_ready`` falls. Every lookup
 launched before the command is answered, every walk finishes, and only then
 do the banks clear the matching entries (all, those of one context, or that of
 one cluster and context 0 to 63). The walker then flushes both caches. BUSY

@@ -370,8 +370,13 @@ endtask
 // row, and every other warp is answered by the first fill. While the second walks are held,
 // new misses take the freed elements, so every kept element must be linked to the next kept
 // one. The parity picks which elements are kept.
+// Two warps on page 7 also join the kept lists then. They take freed elements of low number
+// behind the highest ones, which are then no longer tails, and the second replays keep them
+// for a third walk. So the link of every element is followed after other replays have
+// rewritten links.
 static task full_list(int bank, int parity);
   localparam int WARPS = WAIT_ENTRIES / SLOTS;
+  localparam int LATE_WARPS = 2;
   bit [32:0] listed [$];
   bit [32:0] joined [$];
   bit [37:0] listed_lines [$];
@@ -410,7 +415,9 @@ static task full_list(int bank, int parity);
       break;
     cycles(1);
   end
-  for (int warp = 0; warp < WARPS / 2; warp++)
+  for (int warp = 0; warp < LATE_WARPS; warp++)
+    send(cluster_request(1, listed, 8'h80));
+  for (int warp = 0; warp < WARPS / 2 - LATE_WARPS; warp++)
     send(cluster_request(1, joined));
   while (request_queue.size() > 0 || offering)
     cycles(1);
@@ -421,8 +428,8 @@ static task full_list(int bank, int parity);
   end
   wait_drained("replay of a full waiting list");
   foreach (listed[i])
-    if (leaf_reads(listed_lines[i]) - reads[i] != 2)
-      fail($sformatf("split cluster %09x took %0d walks for pages 0, 1 and 4, expected 2", listed[i],
+    if (leaf_reads(listed_lines[i]) - reads[i] != 3)
+      fail($sformatf("split cluster %09x took %0d walks for pages 0, 1, 4 and 7, expected 3", listed[i],
                      leaf_reads(listed_lines[i]) - reads[i]));
 endtask
 
@@ -658,6 +665,37 @@ static task run_invalidate();
       end
     join
     check_cluster(1, target);
+  end
+
+  // Requests offered while an invalidation waits for a held walk are taken until the request
+  // and skid registers and leader stages 0 to 2 hold one warp each, and wait there for BUSY.
+  begin
+    localparam int HELD_WARPS = 5;
+    bit [32:0] target;
+    bit [37:0] address;
+    bit [32:0] group [$];
+    longint taken_before;
+    for (int bank = 0; bank < SLOTS; bank++) begin
+      group.push_back(unused_cluster(bank));
+      set_line(1, group[bank], contiguous_line(26'(random64()), 1'b1));
+    end
+    target = unused_cluster(NUM_BANKS - 1);
+    set_line(1, target, contiguous_line(26'(random64()), 1'b1));
+    address = hold_leaf(1, target);
+    send(cluster_request(1, '{target}));
+    wait_leaf_read(address);
+    start_invalidate(IV_ALL, 0, '0);
+    taken_before = taken_requests;
+    for (int i = 0; i < HELD_WARPS + 3; i++)
+      send(cluster_request(1, group));
+    cycles(200);
+    note($sformatf("%0d requests taken while the invalidation waits", taken_requests - taken_before));
+    if (taken_requests - taken_before < HELD_WARPS)
+      fail($sformatf("%0d requests taken while an invalidation waits for a walk, expected %0d (request, skid and leader stages 0 to 2)",
+                     taken_requests - taken_before, HELD_WARPS));
+    hold_lines.delete(address);
+    finish_invalidate(IV_ALL, 0, '0, 1'b1);
+    wait_drained("requests held by an invalidation");
   end
 
   // the walker's upper-level caches are flushed: a cleared level-3 entry faults
@@ -1719,9 +1757,10 @@ static task run_replacement();
         pairs[pair_count] = '{first, second};
         pair_count++;
       end
+  // every bank sees all twelve orders, so that each tree bit is set from both of its children
   for (int step = 0; step < 2; step++) begin
     for (int place = 0; place < PLACES; place++)
-      members[place] = pairs[(place + place / SETS) % 12][step];
+      members[place] = pairs[(place % SETS / 3 + place / SETS) % 12][step];
     replacement_step(members, "hit that updates the pseudo-LRU bits");
   end
   for (int place = 0; place < PLACES; place++)
@@ -1764,6 +1803,7 @@ static task run_replacement();
 
   invalidate_cluster_check();
   invalidate_all_check();
+  stale_ways_check();
 endtask
 
 // A cluster invalidation clears the named entry and keeps the rest of its set.
@@ -1832,6 +1872,134 @@ static task invalidate_all_check();
     if (active_places[i] % 4 == 0)
       sample.push_back(active_places[i]);
   resident_lookups(sample, 1'b1, "entry after an invalidation of everything", 1);
+endtask
+
+// STALE WAYS
+// An invalidated entry stays in its way SRAM. An install into another way of the set must
+// leave it invalid, so after an invalidation of everything one install per set is followed by
+// lookups of the clusters that the set held, and each of them must walk. The clusters of one
+// set are looked up together, ahead of their own installs. The second round installs
+// away from the first round's way, so together they cover every way of every set.
+localparam int STALE_CHUNK = 4 * NUM_BANKS;
+
+// Lookups of the listed members in every place, a request for each context of a place, in
+// chunks small enough for the pending-walk tables. Every lookup must read its leaf line once.
+static task stale_lookups(int members [PLACES][$], string what);
+  for (int first = 0; first < PLACES; first += STALE_CHUNK) begin
+    int reads [PLACES][MEMBERS];
+    for (int i = first; i < first + STALE_CHUNK; i++) begin
+      int place;
+      bit [32:0] group [$];
+      place = active_places[i];
+      for (int ctx = 1; ctx <= 2; ctx++) begin
+        group.delete();
+        for (int k = 0; k < members[place].size(); k++)
+          if (member_ctx(members[place][k]) == ctx) begin
+            group.push_back(place_cluster[place][members[place][k]]);
+            reads[place][members[place][k]] = leaf_reads(place_line[place][members[place][k]]);
+          end
+        if (group.size() > 0)
+          send(cluster_request(ctx, group));
+      end
+    end
+    wait_drained(what, 40000);
+    for (int i = first; i < first + STALE_CHUNK; i++) begin
+      int place;
+      place = active_places[i];
+      for (int k = 0; k < members[place].size(); k++) begin
+        int member;
+        int count;
+        member = members[place][k];
+        count = leaf_reads(place_line[place][member]) - reads[place][member];
+        if (count != 1) begin
+          walk_mismatches++;
+          if (walk_mismatches <= 12)
+            fail($sformatf("%s: bank %0d set %0d cluster %09x ctx %0d read its leaf line %0d times, expected 1",
+                           what, place / SETS, place % SETS, place_cluster[place][member], member_ctx(member), count));
+        end
+      end
+    end
+  end
+endtask
+
+static task stale_ways_check();
+  bit [32:0] tags [MEMBERS];
+  int members [PLACES];
+  int listed [PLACES][$];
+  int stale [PLACES][WAYS];
+  int first_way [PLACES];
+
+  // fresh clusters in every set of every bank, and a model that starts from zero again
+  invalidate(IV_ALL, 0, '0);
+  for (int member = 0; member < MEMBERS; member++)
+    tags[member] = {11'(random64()), 11'(member + 16), 11'b0};
+  active_places.delete();
+  for (int set = 0; set < SETS; set++)
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      active_places.push_back(bank * SETS + set);
+  foreach (active_places[i]) begin
+    int place;
+    place = active_places[i];
+    place_tree[place] = '0;
+    for (int way = 0; way < WAYS; way++)
+      place_holds[place][way] = -1;
+    for (int member = 0; member < MEMBERS; member++) begin
+      place_cluster[place][member] = cluster_at(place / SETS, place % SETS, tags[member]);
+      set_line(member_ctx(member), place_cluster[place][member], contiguous_line(26'(random64()), 1'b1));
+      place_line[place][member] = leaf_line_address(member_ctx(member), place_cluster[place][member]);
+    end
+  end
+  for (int member = 0; member < WAYS; member++) begin
+    for (int place = 0; place < PLACES; place++)
+      members[place] = member;
+    replacement_step(members, "fill before the stale-way check");
+  end
+
+  // round 1: one context 1 cluster is used last, the context 2 cluster installs elsewhere
+  for (int place = 0; place < PLACES; place++)
+    members[place] = place % WAYS;
+  replacement_step(members, "hit before an invalidation of everything");
+  invalidate(IV_ALL, 0, '0);
+  for (int place = 0; place < PLACES; place++)
+    for (int way = 0; way < WAYS; way++) begin
+      stale[place][way] = place_holds[place][way];
+      place_holds[place][way] = -1;
+    end
+  for (int place = 0; place < PLACES; place++)
+    members[place] = CONTEXT_MEMBER;
+  replacement_step(members, "install after an invalidation of everything");
+  for (int place = 0; place < PLACES; place++) begin
+    first_way[place] = way_of(place, CONTEXT_MEMBER);
+    listed[place].delete();
+    for (int way = 0; way < WAYS; way++)
+      if (way != first_way[place])
+        listed[place].push_back(stale[place][way]);
+  end
+  stale_lookups(listed, "invalidated cluster after an install into another way");
+  for (int place = 0; place < PLACES; place++)
+    for (int k = 0; k < listed[place].size(); k++)
+      void'(model_lookup(place, listed[place][k]));
+
+  // round 2: the context 2 cluster is used last, so the install goes to another way
+  for (int place = 0; place < PLACES; place++)
+    members[place] = CONTEXT_MEMBER;
+  replacement_step(members, "hit of the cluster installed after the invalidation");
+  invalidate(IV_ALL, 0, '0);
+  for (int place = 0; place < PLACES; place++) begin
+    listed[place].delete();
+    for (int way = 0; way < WAYS; way++) begin
+      if (place_holds[place][way] >= 0)
+        listed[place].push_back(place_holds[place][way]);
+      place_holds[place][way] = -1;
+    end
+    members[place] = stale[place][first_way[place]];
+  end
+  replacement_step(members, "install after a second invalidation of everything");
+  for (int place = 0; place < PLACES; place++)
+    if (way_of(place, members[place]) == first_way[place])
+      fail($sformatf("bench fault: bank %0d set %0d installs into way %0d in both rounds", place / SETS, place % SETS,
+                     first_way[place]));
+  stale_lookups(listed, "invalidated cluster after an install into another way, second round");
 endtask
 
 // MERGE ORDER WITH A TOGGLING READY
