@@ -457,7 +457,7 @@ fails on any FAIL. The result file is kept only when every check passed.
      - every Liberty copy carries the typical-view note where the level
        contains SRAMs or hardened blocks
 
-``make views`` on the layouts of 93ba404 (bank of 52adfeb, unchanged) passed all 19 checks on both levels, 38 lines; the figures below are from the earlier build of the same checks and were not read again:
+``make views`` on the layouts of c1b887f, built from a clean clone by ``make signoff`` (the bank's layout is byte for byte that of 52adfeb), passed all 19 checks on both levels, 38 lines, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +484,8 @@ fails on any FAIL. The result file is kept only when every check passed.
      - ``scan_en`` (constant), ``iv_cluster[2:0]`` (unconnected)
      - ``scan_en``, ``axi_arburst[1:0]``, ``axi_arsize[2:0]`` (constant)
    * - Delays compared across corners, FF/SS
-     - 520, 0.56 to 0.61
-     - 1,672, 0.54 to 0.67
+     - 520, 0.58 to 0.68
+     - 1,672, 0.55 to 0.73
 
 The check was seen to fail on bad copies. With the bank's LEF missing
 ``fl_fault``, its SS Liberty missing the setup constraint of ``fl_install`` and
