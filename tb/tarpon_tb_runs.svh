@@ -1804,6 +1804,7 @@ static task run_replacement();
   invalidate_cluster_check();
   invalidate_all_check();
   stale_ways_check();
+  use_order_check();
 endtask
 
 // A cluster invalidation clears the named entry and keeps the rest of its set.
@@ -1922,17 +1923,14 @@ static task stale_lookups(int members [PLACES][$], string what);
   end
 endtask
 
-static task stale_ways_check();
+// Fresh clusters in every set of every bank after an invalidation of everything, four of them
+// installed, and a model that starts from zero again.
+static task fill_every_set(int tag_base, string what);
   bit [32:0] tags [MEMBERS];
   int members [PLACES];
-  int listed [PLACES][$];
-  int stale [PLACES][WAYS];
-  int first_way [PLACES];
-
-  // fresh clusters in every set of every bank, and a model that starts from zero again
   invalidate(IV_ALL, 0, '0);
   for (int member = 0; member < MEMBERS; member++)
-    tags[member] = {11'(random64()), 11'(member + 16), 11'b0};
+    tags[member] = {11'(random64()), 11'(member + tag_base), 11'b0};
   active_places.delete();
   for (int set = 0; set < SETS; set++)
     for (int bank = 0; bank < NUM_BANKS; bank++)
@@ -1952,8 +1950,17 @@ static task stale_ways_check();
   for (int member = 0; member < WAYS; member++) begin
     for (int place = 0; place < PLACES; place++)
       members[place] = member;
-    replacement_step(members, "fill before the stale-way check");
+    replacement_step(members, what);
   end
+endtask
+
+static task stale_ways_check();
+  int members [PLACES];
+  int listed [PLACES][$];
+  int stale [PLACES][WAYS];
+  int first_way [PLACES];
+
+  fill_every_set(16, "fill before the stale-way check");
 
   // round 1: one context 1 cluster is used last, the context 2 cluster installs elsewhere
   for (int place = 0; place < PLACES; place++)
@@ -2000,6 +2007,30 @@ static task stale_ways_check();
       fail($sformatf("bench fault: bank %0d set %0d installs into way %0d in both rounds", place / SETS, place % SETS,
                      first_way[place]));
   stale_lookups(listed, "invalidated cluster after an install into another way, second round");
+endtask
+
+// ORDER OF USE
+// one lookup of the same member in every place
+static task every_place(int member, string what);
+  int members [PLACES];
+  for (int place = 0; place < PLACES; place++)
+    members[place] = member;
+  replacement_step(members, what);
+endtask
+
+// Four fills of an empty set leave members 0 and 2 in one half of the tree and 1 and 3 in the
+// other, but the bench cannot tell which half holds which ways. Members 0 and 3 are used, so
+// the context 2 member must replace member 2, and member 2 must then replace member 1 while
+// member 3 stays. If one set writes the bit of one half on touches of the other half, or
+// never, at least one of these walks changes, whichever ways the fills took and whatever tree
+// state the invalidation left.
+static task use_order_check();
+  fill_every_set(32, "fill before the order-of-use check");
+  every_place(0, "member 0 used after the fills");
+  every_place(3, "member 3 used, from the other half");
+  every_place(CONTEXT_MEMBER, "install into the older way of the half of member 0");
+  every_place(2, "member 2 after that install");
+  every_place(3, "member 3 after two installs");
 endtask
 
 // MERGE ORDER WITH A TOGGLING READY
