@@ -7,8 +7,8 @@ to R12 are from that review. The changes that followed (queue depth, fill
 flow control, invalidation, walk order and the latency count) were reviewed
 the same way and gave cases S1 to S6. The changes after the RTL freeze were
 reviewed the same way: the SM response path (M0 to M2) and the reset of the
-APB crossing (A1). The closure of the top's timing gave findings C1 to C5,
-each worked from the reports of a routed layout.
+APB crossing (A1). The closure of the top's timing gave findings C1 to C8,
+each worked from the reports of a routed layout or a sign-off run.
 
 The fixes are in *Tarpon-TLB specification* and *Tarpon-TLB interface*. Bench
 runs are named by their plusargs (``+test=NAME``). A finding stays open until
@@ -327,8 +327,12 @@ the run or check that covers it has passed.
        it; slew and load repaired at placement with a fifth of each limit
        in hand, the scan enable included; clock nets routed first.
      - the flow's final limit report; sign-off's electrical check
-     - open: 62 pins over the limit at a22213d, mostly the scan enable into
-       the merge FIFOs and the coalescer's stage 1 inputs
+     - open: 32 pins over the limit at SS in the release run at c1b887f
+       (54 in ``top_whole3``), after wires were cut at 70 um at placement
+       and the scan enable was repaired free (``runs/top_slew_wires.rst``);
+       the rest run from the spine beside the first pair into the band's
+       top row, and the coalescer's stage clock gates, which setup repair
+       moved 190 um after the tree
    * - C4
      - Hold into and out of the spine's walk registers missed by up to
        14.6 ps at FF, from a skew between the north band and the spine.
@@ -348,6 +352,38 @@ the run or check that covers it has passed.
        AND2 changed to an OR2
      - passed: equivalent in 16 s at a22213d; not equivalent on the changed
        copy
+   * - C6
+     - Setup repair at placement took out ``axi_arready``'s port buffer, so
+       the port met a NAND2 directly and sign-off's port-buffer item failed
+       (``top_whole3``).
+     - medium
+     - The placement stage lists the ports that meet buffers alone after
+       port buffering, and puts a buffer back on each that setup repair
+       left meeting logic (four in the release layout, ``sm_rsp_ready``
+       among them).
+     - sign-off's electrical check
+     - passed in the release run at c1b887f
+   * - C7
+     - The sign-off command's mutant check left nine survivors over both
+       levels, within its limits.
+     - low
+     - Four are caught by new bench checks; five change nothing that the
+       ports show, by reasoning given with each.
+     - ``runs/mutant_survivors.rst``; each mutant applied by hand to a copy
+       of the RTL
+     - passed for survivors 7, 9, 100 and 108; 4, 5, 10, 92 and 105 stay
+       listed
+   * - C8
+     - The worst setup path of the release layout runs from
+       ``sm_rsp_ready`` through two BUFx2 hold cells (57 ps at SS) on the
+       ready trunk: ``u_merge.output_response_q[24]``, one AO21 from the
+       trunk, is clocked 61.5 ps after the reference register at FF and
+       needs them for hold.
+     - high
+     - None yet: the padding belongs on that register's own input, or its
+       clock earlier at FF.
+     - sign-off's slack check
+     - open: -83.1 ps at SS in the release run at c1b887f
 
 Drain-first invalidation
 ------------------------

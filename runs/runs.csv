@@ -87,3 +87,5 @@ top_wire100,tarpon_tlb,final,-118.4,-32487,1.1,0,0,-,placement cuts wires at 100
 top_wire70,tarpon_tlb,final,-74.6,-26023,1.1,0,0,-,committed c1b887f: wires cut at 70 um at placement and the scan enable repaired free; axi_arready buffered again; 30 pins over the slew limit; request inputs -36.0 ps; mean clock 515.9 ps SS
 top_wire70_cts,tarpon_tlb,final,-100.7,-18216,0.6,0,0,-,top_wire70 with slew and wire length repaired again after the tree: 6350 buffers and -361.7 ps at the tree stage; 18 pins over the slew limit and a gated clock branch at 330 ps; not taken
 top_repeaters,tarpon_tlb,final,-114.3,-27265,-0.8,0,0,-,top_wire70 with a repeater on each net over the slew limit on the global routes (10) and ports meeting buffers alone counted as buffered: 17 pins over the slew limit; not taken
+top_mutants_27f18c2,tarpon_tlb,signoff,-,-,-,-,-,-,--only bench coverage mutants at 27f18c2: survivors 5 105 108; 7 9 100 caught by the new bench checks
+top_mutants_6af4754,tarpon_tlb,signoff,-,-,-,-,-,-,--only bench coverage mutants at 6af4754: 96.7% and 95% (survivors 5 and 105 without a port-visible effect); coverage 99.80% and 99.40%
