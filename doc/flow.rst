@@ -331,6 +331,16 @@ holds only once those buses get a spine register or the bank keeps its input
 paths that short. ``make checks`` holds both placed levels to the floorplan,
 scan, utilization, channel and SLVT targets.
 
+At the top, placement repairs slew and load with a fifth of each limit in
+hand, cuts every wire at 70 um, and repairs the scan enable's nets with its
+case analysis lifted, because the functional constraints hold it at 0 and it
+would read no slew. The router took up to 2.15 times a net's placed span
+through the south band, and about 150 um of wire from a small buffer reaches
+the 320 ps limit (``runs/top_slew_wires.rst``). Setup repair can take out a
+port's buffer: the stage lists the ports that meet buffers alone before it
+and puts one back on each that it left meeting logic. The global-route stage
+reports slew with the scan enable free, as sign-off sees it.
+
 Clock trees
 -----------
 
@@ -455,29 +465,34 @@ Routed results
      - ``tarpon_tlb``
    * - Setup WNS, SS, extracted
      - +8.1 ps (sign-off +6.3 ps)
-     - -100.2 ps, TNS -25.7 ns
+     - -74.6 ps, TNS -26.0 ns (sign-off -83.1 ps)
    * - Hold WNS, FF, extracted
      - +3.5 ps (sign-off +4.9 ps)
-     - +1.1 ps
+     - +1.1 ps (sign-off +5.3 ps)
    * - Router markers
      - 0
      - 0
    * - Pins over the slew limit
      - 0
-     - 62
+     - 30 (sign-off 32 at SS)
    * - Sign-off
-     - SIGNOFF PASS, 27 checks (``bank_signoff_run6``)
-     - see ``runs/signoff_levels.rst`` (``top_whole3``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL, 27 checks pass; slack, electrical and record fail
 
-The flow's figures are from its final report at 52adfeb (bank) and a22213d
-(top); sign-off's are from its own extraction. Paths through the SRAMs rest on
+The flow's figures are from its final report in the release run of ``make
+signoff`` at c1b887f (the bank's layout is byte for byte that of 52adfeb);
+sign-off's are from its own extraction in the same run
+(``runs/signoff_levels.rst``). Paths through the SRAMs rest on
 their typical-only view and are estimates. Every miss stands in
 ``signoff/pending``.
 
 The routed ECO stage (``flow/eco.tcl``) first takes hold padding out where
 an end misses setup and its worst path's padding cells hold more than the
 fast corner needs: one cell at a time, nearest the end first, while the hold
-slack through the cell less its own FF delay keeps 8 ps. The padding was
+slack through the cell less its own FF delay keeps 8 ps (10 ps at the top,
+whose rounds also repair hold up to 10 ps where setup leaves room, since
+sign-off's extraction and flat timing read the SM inputs' hold lower than
+the flow does). The padding was
 placed on the global routes' estimates, which read the SM request registers'
 clock 25 ps later at FF than extraction does. Hold is then repaired where it
 misses, and setup only within 20 ps of closing. A slew repair in the same

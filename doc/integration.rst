@@ -180,17 +180,21 @@ insertion delay, which the top's tree feeds early.
      - 182.7 ps
      - 137.6 ps (in the top)
      - 120.6 ps
-     - flow's final report at 52adfeb; TT from the flat clock check
+     - flow's final report (layout of 52adfeb, unchanged at c1b887f); TT from the flat clock check at a22213d
    * - ``tarpon_tlb``, its own registers
-     - 480.5 ps
-     - 387.8 ps
-     - 338.4 ps
-     - flow's final report at a22213d; TT from the flat clock check
+     - 533.7 ps
+     - 435.7 ps
+     - 383.6 ps
+     - sign-off's clocks check in the release run of ``make signoff`` at c1b887f
    * - every register of both levels, flat
-     - 468.2 ps
-     - 379.8 ps
-     - 332.9 ps
-     - ``scripts/clock_levels.tcl`` on the flow's final netlists and parasitics at a22213d
+     - 516.4 ps
+     - not measured
+     - 373.9 ps
+     - ``make signoff``'s clock item in the same run
+
+At SS the flat registers lie 21.2 ps below to 88.9 ps above the mean (the
+latest is the request skid register), beyond the 37 ps that the
+specification allows; that item is open.
 
 Pins
 ----
@@ -303,10 +307,11 @@ worst drop of both levels at the banks' supply pins.
      - 3% (18.9 mV)
      - from the bumps to every cell
 
-The unit drew 465.9 mW at TT on the workload run's activity, with each bank
-counted at the 47.46 mW of its own run (runs ``top_whole2`` at 19811f7 and
-``bank_signoff_run5`` at e55ccc3). That figure includes the SRAM estimates
-below.
+In the release run of ``make signoff`` at c1b887f the bank dropped 0.44% on
+VDD and 0.43% on VSS, the top 1.79% and 1.50%, and the sums at the banks'
+pins were 2.23% and 1.93%. The unit drew 474.1 mW at TT on the workload run's
+activity, with each bank counted at the 47.22 mW of its own run in the same
+``make signoff``. That figure includes the SRAM estimates below.
 
 SRAMs
 -----

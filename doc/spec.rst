@@ -1117,12 +1117,13 @@ Inside the bank, the SRAM read at edge 6 leaves 740.7 - 22 - 240 - 25 = 454
 ps, less OCV, for the tag and context compare, the run and page check, the
 way select and the response register.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
 Each result names its run and commit, and the figures are in the run table
 (``runs/runs.csv``, ``runs/signoff.csv``) and the records under ``runs/``.
-A row still to be measured waits for a run record of the current layouts.
+The release run is ``make signoff`` from a clean clone of c1b887f, which
+rebuilt both levels to GDS (the bank byte for byte as at 52adfeb).
 
 .. list-table::
    :header-rows: 1
@@ -1131,35 +1132,38 @@ A row still to be measured waits for a run record of the current layouts.
      - Target or plan
      - Result
    * - cells, top, synthesis
-     - 35,000 planned
-     - 78,395 (run ``top_whole3`` at 93ba404)
+     - 35,000 planned, corrected to 78,200 by unit
+     - 78,395 (release run)
    * - cells, bank, synthesis
-     - 32,000 planned
-     - 37,494 (run ``bank_signoff_run5`` at e55ccc3)
+     - 32,000 planned, corrected to 37,500
+     - 37,494 (release run)
    * - bank outline and utilization, routed
      - 114 um, 62%
-     - 129.6 um square, 62.2% (``make signoff``'s utilization item on the layout of 52adfeb)
+     - 129.6 um square, 62.2% (release run)
    * - placed WNS at SS, bank
      - not negative
      - +15.4 ps (run ``bank_place``, recorded at b03f9cb)
    * - placed WNS at SS, top
      - not negative
-     - -73.8 ps with ideal clocks (flow's placement stage at a22213d)
+     - -59.4 ps with ideal clocks (flow's placement stage at c1b887f)
    * - SLVT share, each level
      - at most 35%
-     - bank 4.6%, top 24.0% (``scripts/slvt_share.tcl`` on the routed layouts of 52adfeb and a22213d)
+     - bank 4.6%, top 22.9% (release run)
    * - bank clock insertion delay
      - 180 ps at SS (latency budget)
-     - 182.7 ps at SS, 120.6 ps at FF alone; 176.2 to 176.8 ps in each copy at the top, flat (flow's final report at 52adfeb, ``scripts/clock_levels.tcl`` at a22213d)
-   * - port-register skew at SS and FF
+     - 182.7 ps at SS alone, 120.6 ps at FF; 175.8 to 176.2 ps in each copy at the top, flat (release run)
+   * - top clock arrival at its registers
+     - 440 ps at SS (latency budget)
+     - 533.7 ps at SS, 435.7 at TT, 383.6 at FF (release run, sign-off's clocks check)
+   * - port-register skew at SS
      - 5% of the period or 30 ps
-     - bank 13.7 and 12.7 ps, top 15.9 and 14.6 ps (flow's final reports at 52adfeb and a22213d)
+     - bank 13.9 ps, top 19.7 ps (release run, sign-off's clocks check)
    * - static IR drop, bank plus top, each rail
      - 3%
-     - to be measured
+     - 2.23% VDD, 1.93% VSS (release run)
    * - hit latency, worst bank (``+test=latency``)
      - 10 planned, at most 11
-     - 10 (run ``top_whole3`` at 93ba404)
+     - 10 (release run)
    * - hit lookups a cycle (``+test=workload``)
      - at least 3.4
-     - 3.983 (run ``top_whole3`` at 93ba404)
+     - 3.983 (release run)

@@ -396,3 +396,81 @@ The flat figures by path group::
    func   FF         18.7     -6.7      308.4       43.3      242.7       14.2
    shift  SS        483.4     14.6     3323.8      100.3     3208.7       35.6
    shift  FF        584.9     -6.7     3567.6       43.3     3502.0       14.2
+
+Release run: make signoff from a clean clone (release_c1b887f)
+--------------------------------------------------------------
+
+``make signoff THREADS=8 RELEASE_CORES=12`` in a fresh clone of c1b887f with
+an empty build folder, 10,557 s (2 hours 56 minutes): both levels built to
+GDS in 36 minutes, the bank's whole run, the top's whole run (2 hours 19
+minutes) and the project's items. The bank's layout came out byte for byte
+as at 52adfeb (``9_final.def`` sha256 637ad0bb...), and the top's as in the
+four-thread trial ``top_wire70`` (ba12f291...)::
+
+   PASS layouts: both levels built to GDS, ECO rounds included
+   PASS signoff_tlb_bank: SIGNOFF PASS tlb_bank: 29 passed
+   FAIL signoff_tarpon_tlb: SIGNOFF FAIL tarpon_tlb (not signed off): 27 passed; failed: record; open: slack, electrical
+   FAIL flat_timing: worst setup -68.9 ps (func SS), worst hold -5.0 ps (func FF), 4 sessions
+   PASS ir_sum: bank + top per rail: VDD 0.440 + 1.789 = 2.229 %, VSS 0.431 + 1.501 = 1.933 % (limit 3 %)
+   PASS scan_shift: 37 chains at 2 levels, 2368 bits checked, 0 unknown, 0 wrong
+   PASS unknown_start: 4 of 4 runs pass (routed netlist and RTL of each level)
+   PASS layout_checks: 26 of 26 checks pass
+   PASS equivalence_tlb_bank: tlb_bank equivalence exit 0 after 6 s
+   PASS equivalence_tarpon_tlb: tarpon_tlb equivalence exit 0 after 13 s
+   PASS bank_utilization: 62.2% (target 62%, held to 60 to 64)
+   PASS slvt_share: tlb_bank 4.6%, tarpon_tlb 22.9% (limit 35%)
+   PASS channel_widths: 10 channels, widest 10.80 um, 0 cells in them, 0 failed (limit 12 um)
+   FAIL clock_levels: SS insertion 516.4 ps, spread 110.1 ps (-21.2/+88.9 about the mean), banks 175.8 to 176.2 ps from their pins; FF insertion 373.9 ps, spread 87.3 ps (-19.3/+68.0 about the mean), banks 117.5 to 117.8 ps from their pins; limit 37.0 ps from the mean
+   signoff: 11 passed, 3 failed, 10557 s
+
+The bank: setup +6.3 ps at SS, hold +4.9 ps at FF, IR drop 0.44% and
+0.43%, coverage 99.31% of lines and 99.27% of branches, mutants 93.3% and
+95%, 47.22 mW, die 16,796 um2, as in ``bank_signoff_run7``.
+
+The top::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 32 pins over; worst u_request_input.skid_mask_q[11]$_DFF_P_/SI 0.6069 ns (at most 0.32), u_coalescer.u_stage_3.u_gate.u_icg/SE 0.606 ns (at most 0.32)
+         fail slew/func/TT: 19 pins over
+         fail slew/func/FF: 18 pins over (the same in shift)
+   OPEN  slack        34 of 36 items passed
+         fail setup/func/SS: -0.083082 ns (at least 0), sm_rsp_ready to u_merge.output_response_q[185]$_DFF_P_/D; 1612 of 51395 endpoints miss, by 45.65 ns in all
+         fail setup/func/TT: -0.008737 ns (at least 0), sm_rsp_ready to u_merge.ready_toggle_q[6]$_DFF_P_/D; 3 of 51395 endpoints miss
+   PASS  clocks       16 of 16 items passed
+         port skew 0.01971 ns at SS (at most 0.037037), mean 0.5337; clock slew 43.85 ps at TT (at most 60)
+   PASS  ir           2 of 2 items passed (1.79% VDD, 1.50% VSS)
+   PASS  goals        3 of 3 items passed (3.983, 10, die area 232,076 um2)
+   FAIL  record       19 of 20 items passed
+         fail setup_slack_ns: -0.083082, recorded as -0.10106 (within 0.0148)
+   SIGNOFF FAIL tarpon_tlb (not signed off): 27 passed; failed: record; open: slack, electrical
+
+The other passing checks: lock, size (78,395 cells), structure, design,
+bench, equiv, placement, coverage (99.80%, 99.40%), gatesim (24 of 24), rtl,
+crossings, lvs, mutants (90%, 85% with the bench of c1b887f), drc, grid,
+power (474.1 mW at TT), parasitics, corners, macros, exceptions,
+constrained, sdc, routing and levels. Hold passes: +5.3 ps at FF. The record
+check compares the run's figures with ``runs/signoff.csv``, which held those
+of ``top_whole3``; ``make signoff`` ran without ``--record``. The setup
+figure was then recorded from sign-off itself (``signoff run
+signoff/tarpon_tlb.toml --only slack --record`` on the same layout), and
+``make signoff`` now records its runs.
+
+Against ``top_whole3``: setup -101.1 to -83.1 ps at SS, 822 to 1,612 failing
+endpoints (20 to 45.7 ns in all, the SM request inputs now among them), -24.6
+to -8.7 ps at TT; hold -2.3 to +5.3 ps at FF; slew 54 to 32 pins over the
+limit; ``axi_arready`` buffered again; port registers 16.0 to 19.7 ps from a
+mean of 533.7 ps (502 before); power 474.3 to 474.1 mW.
+
+The flat figures by path group::
+
+   mode   corner    setup     hold  into_bank  into_bank  from_bank  from_bank
+   func   SS        -68.9     20.2       44.3      112.5       -4.8       34.9
+   func   FF         37.5     -5.0      308.6       52.2      274.0       16.4
+   shift  SS        474.7     20.2     3303.5      112.5     3254.4       34.9
+   shift  FF        576.9     -5.0     3567.9       52.2     3533.3       16.4
+
+The worst flat setup path is the top's own (``sm_rsp_ready`` into the SM
+output register), and the worst flat hold is ``sm_rsp_ready`` into
+``u_merge.output_response_q[65]`` at FF, one gate from the ready trunk.
+
+``make views THREADS=2`` in the same clone passed its 38 checks.

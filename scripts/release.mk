@@ -74,8 +74,10 @@ FIGURE_layouts = [ -s $(BANK)/9_final.gds ] && [ -s $(TOP)/9_final.gds ] \
 # SIGN-OFF RUNS
 # The bank first, because the top's levels check reads the bank's run, and never both at once,
 # because one whole run can take most of the machine's memory.
-RUN_signoff_tlb_bank = signoff run signoff/tlb_bank.toml --out $(RELEASE_BANK_RUN) -j $(RELEASE_CORES)
-RUN_signoff_tarpon_tlb = signoff run signoff/tarpon_tlb.toml --out $(RELEASE_TOP_RUN) -j $(RELEASE_CORES)
+# Each run records its figures in runs/signoff.csv, which the record check of the next run
+# compares with; commit the file with the run's records.
+RUN_signoff_tlb_bank = signoff run signoff/tlb_bank.toml --out $(RELEASE_BANK_RUN) -j $(RELEASE_CORES) --record
+RUN_signoff_tarpon_tlb = signoff run signoff/tarpon_tlb.toml --out $(RELEASE_TOP_RUN) -j $(RELEASE_CORES) --record
 FIGURE_signoff_tlb_bank = awk '/^SIGNOFF / { line = $$0 } \
   END { sub(/; not applicable:.*/, "", line); if (line != "") print (line ~ /^SIGNOFF PASS/ ? "PASS " : "FAIL ") line }' $$log
 FIGURE_signoff_tarpon_tlb = $(FIGURE_signoff_tlb_bank)

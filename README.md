@@ -12,73 +12,77 @@ invalidations over APB.
 ![Routed top, four bank pairs along the spine](doc/layout_top.png)
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
-times, layout of commit a22213d. **The design is not signed off.** The bank
-`tlb_bank` is signed off: its whole sign-off run on commit 93ba404 gives
-SIGNOFF PASS with 28 checks passing (run `bank_signoff_run7`). The top's
-whole sign-off run on the same commit (run `top_whole3`, layout of a22213d)
-leaves two checks open: slack (setup -101.1 ps at SS, hold -2.3 ps at FF)
-and electrical (54 pins over the slew limit, and one port without a
-buffer). Every other check passes, among them DRC, LVS, routing, IR drop,
-equivalence, the RTL match, gate-level runs, coverage and mutants; its
-levels check, which failed in that run on the bank run's age, passed once
-`bank_signoff_run7` stood (run `top_levels3`).
+times, layout of commit c1b887f.
+
+**Release 1.0 is not signed off.** Its sign-off is `make signoff`, run once
+from a clean clone of c1b887f (run `release_c1b887f`, 2 hours 56 minutes),
+whose layouts every later commit of the release still builds byte for byte
+(later commits changed the bench, the records, the documents and the
+recording of sign-off figures). The bank `tlb_bank` is signed off: SIGNOFF
+PASS with 29 checks. The top ends SIGNOFF FAIL with 27 checks passing: slack
+(setup -83.1 ps at SS) and electrical (32 pins over the slew limit) are open,
+and the record check failed because the recorded figures were those of the
+run before. Of the project's own items, flat timing and the clock spread
+across both levels fail; the other nine pass.
 
 ## Targets and results
 
-Figures come from the sign-off command (`signoff run`, whole or `--only` as
-named) or from the project's own scripts, on the commit given. The top's
-layout is that of a22213d in every top row; later commits changed documents
-and the tracking of `build/` only.
+Figures come from the release run unless another run is named: the sign-off
+command (`signoff run`, whole or `--only` as named) or the project's own
+items of `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, top whole sign-off `top_whole3` at 93ba404 |
+| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `release_c1b887f` |
 | Hitting lookups a cycle, 4 banks | at least 2.6 | 3.327 | `make bench-four-banks` at f9d618d |
-| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `top_whole3` |
+| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `release_c1b887f` |
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
-| Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
+| Bench runs passing (top) | 12 of 12 | 12 of 12 | same run; 12 of 12 again with the bench of 6af4754 |
 | Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
-| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `bank_signoff_run7` at 93ba404 |
-| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `top_whole3` |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `bank_signoff_run7` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90%, 85% | `top_whole3` |
-| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `top_whole3` |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `bank_signoff_run7` |
+| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `release_c1b887f` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `release_c1b887f`; the same at 6af4754 |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `release_c1b887f` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% (90% and 85% with the bench of c1b887f) | `--only bench,coverage,mutants` at 6af4754 (survivors 5 and 105 have no effect at the ports) |
+| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `release_c1b887f` |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `release_c1b887f` |
 | Bank hold slack, FF | at least 0 | +4.9 ps | same run |
-| Bank utilization | 62% | 62.2% | `make signoff`'s utilization item on the layout of 52adfeb |
-| Bank die area | at most 16,900 um2 | 16,796 um2 | `bank_signoff_run7` goals check |
+| Bank utilization | 62% | 62.2% | same run |
+| Bank die area | at most 16,900 um2 | 16,796 um2 | same run, goals check |
 | Bank static IR drop | at most 0.5% | 0.44% VDD, 0.43% VSS (estimate, SRAM power from the specification) | same run |
 | Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 37,500 | 37,494 | same run |
-| Bank clock insertion, SS / FF | 180 ps at SS | 182.7 / 120.6 ps | flow's final report at 52adfeb |
-| Top cells at synthesis | planned 78,200 | 78,395 | `top_whole3` size check |
-| Top die area | at most 240,000 um2 | 232,077 um2 | `top_whole3` goals check |
-| Top routing | no marker, no open or short | passes | `top_whole3` |
-| Top setup slack, SS | at least 0 | -101.1 ps (822 of 51,395 endpoints, 20 ns in all), -24.6 ps at TT | `top_whole3` |
-| Top hold slack | at least 0 | -2.3 ps at FF (12 endpoints, SM request inputs) | same run |
-| Top slew limit, SS | 320 ps | 54 pins over, worst 595 ps | same run |
-| Top port buffers | a buffer at each switching port | `axi_arready` meets logic directly | same run |
-| Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | `top_whole3` |
-| Top power, workload at TT | none | 474.3 mW, each bank at the 47.22 mW of its own run | same run |
-| Top equivalence and RTL match (sign-off, scan held off) | pass | pass | `top_whole3` |
-| Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.79% VDD, 1.54% VSS | `top_whole3` |
-| Summed IR drop at the banks' pins, both levels | at most 3% | 2.23% VDD, 1.93% VSS | `make ir-sum` on `bank_signoff_run7` and `top_whole3` |
-| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 16.0 ps at SS, 13.6 at TT, 14.8 at FF | `top_whole3` clocks check |
-| Clock slew at the register pins, TT | at most 60 ps | 40.7 ps | same check |
-| Top mean clock arrival, SS / FF | 440 / 310 ps (latency budget) | 480.5 / 338.4 ps | flow's final report at a22213d |
-| Every register of both levels from the mean, SS / FF | within 37 ps | 18.5 below to 38.9 above / 16.8 below to 33.2 above (means 489.8 and 352.6 ps) | `make signoff-dry`, same runs |
-| SLVT share | at most 35% | bank 4.6%, top 24.0% | `scripts/slvt_share.tcl` at 52adfeb and a22213d |
-| Flat timing across both levels | closes in every mode | func setup -87.0 ps at SS, hold -6.7 ps at FF; out of the banks -50.5 ps; shift setup passes | `make signoff-dry` on `bank_signoff_run7` and `top_whole3` |
-| Scan shift through every chain, routed netlists | passes | 37 chains at two levels, 2,368 bits, all pass | CI `scan_shift` on a clean checkout of dcc922b; `make signoff-dry` |
-| No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | CI `unknown_start`, same checkout |
-| Bank routed netlist equal to RTL | proved | proved in 7 s | CI `bank_equivalence`, same checkout |
-| Top routed netlist equal to RTL | proved | proved in 16 s | CI `top_equivalence`, same checkout |
+| Bank clock insertion, SS / FF | 180 ps at SS | 182.7 / 120.6 ps | flow's final report, same run |
+| Top cells at synthesis | planned 78,200 | 78,395 | same run, size check |
+| Top die area | at most 240,000 um2 | 232,076 um2 | same run, goals check |
+| Top routing | no marker, no open or short | passes | same run |
+| Top setup slack, SS | at least 0 | **-83.1 ps** (1,612 of 51,395 endpoints, 45.7 ns in all), -8.7 ps at TT | same run |
+| Top hold slack | at least 0 | +5.3 ps at FF | same run |
+| Top slew limit, SS | 320 ps | **32 pins over**, worst 607 ps | same run |
+| Top port buffers | a buffer at each switching port | every port | same run |
+| Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
+| Top power, workload at TT | none | 474.1 mW, each bank at the 47.22 mW of its own run | same run |
+| Top equivalence and RTL match (sign-off, scan held off) | pass | pass | same run |
+| Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.79% VDD, 1.50% VSS | same run |
+| Summed IR drop at the banks' pins, both levels | at most 3% | 2.23% VDD, 1.93% VSS | same run, `ir_sum` item |
+| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 19.7 ps at SS | same run, clocks check |
+| Clock slew at the register pins, TT | at most 60 ps | 43.9 ps | same check |
+| Top mean clock arrival, SS / TT / FF | 440 ps at SS (latency budget) | **533.7** / 435.7 / 383.6 ps | same check |
+| Every register of both levels from the mean, SS / FF | within 37 ps | **21.2 below to 88.9 above** / 19.3 below to 68.0 above (means 516.4 and 373.9 ps) | same run, `clock_levels` item |
+| SLVT share | at most 35% | bank 4.6%, top 22.9% | same run, `slvt_share` item |
+| Flat timing across both levels | closes in every mode | **func setup -68.9 ps at SS, hold -5.0 ps at FF**; out of the banks -4.8 ps; shift setup passes | same run, `flat_timing` item |
+| Scan shift through every chain, routed netlists | passes | 37 chains at two levels, 2,368 bits, all pass | same run, `scan_shift` item |
+| No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | same run, `unknown_start` item |
+| Bank routed netlist equal to RTL | proved | proved in 6 s | same run; CI |
+| Top routed netlist equal to RTL | proved | proved in 13 s | same run; CI |
+| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` on the release layouts |
+| CI on a clean checkout | about 30 minutes | 1,769 s | CI service at 8869d9a |
 
-Figures marked estimate rest on the SRAMs' typical-only timing view (derated
-10%) or on the specification's SRAM power figures. Run records are under
-`runs/`: `runs.csv` has a row for each run that decided something,
-`clock_latency.rst` the clock trees and the SM port paths, and
-`signoff_levels.rst` the whole runs.
+Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
+timing view (derated 10%) or on the specification's SRAM power figures. Run
+records are under `runs/`: `runs.csv` has a row for each run that decided
+something, `signoff_levels.rst` the whole runs and the release run,
+`top_slew_wires.rst` the slew work of this release, `clock_latency.rst` the
+clock trees and the SM port paths, and `mutant_survivors.rst` the mutants.
 
 ## RTL freeze
 
@@ -99,31 +103,30 @@ last, with the priority moving only when a choice is popped (M0 to M2,
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Top setup misses by 101.1 ps at SS (822 endpoints). The SM output
-  register and its ready toggles lose 70 to 80 ps of the 260 ps that the
-  480 ps input delay leaves to the derates between a reference register at
-  the mean arrival and the capturing register, and the ready tree and its
-  multiplexer take about 190 ps. The coalescer's stage 1 and 2 follow
-  (long placed wires and an early gated clock), then the SM request inputs.
-  The clock latency fell from 601 to 480 ps at SS, ready now reaches 300
-  loads and selects last, and surplus hold padding is taken out on the
-  routed top; from -129.0 ps and 2,138 endpoints before.
-- Top hold misses by 2.3 ps at FF on 12 SM request inputs: sign-off's
-  extraction reads 10 ps less hold there than the flow's, whose ECO stage
-  keeps 8 ps.
-- 54 pins break the 320 ps slew limit, mostly the scan enable into the
-  merge FIFOs and the coalescer's stage 1 and 3 inputs: long nets that the
-  global routes lengthened through the south band's congestion. Slew repair
-  on the routed top did not converge in the router. `axi_arready` lost its
-  port buffer in the placement stage's repairs.
-- The clock latency budget of 440 ps at SS is missed by about 40 ps; every
-  register of both levels lies within 39 ps of the common mean at SS, 2 ps
-  over the 37 ps that `make signoff` holds it to.
-- Flat timing misses as the top does, and out of the banks by 50.5 ps
-  (the far pair's response valid into the merge's precomputed grant).
-- `make signoff` has not been run whole from a clean checkout. Its parts
-  ran on 93ba404: both whole runs, and `make signoff-dry` on them, which
-  passes 9 of its 11 items and fails flat timing and the clock check.
+- Top setup misses by 83.1 ps at SS (1,612 endpoints). The worst path runs
+  from `sm_rsp_ready` through two hold cells on the ready trunk (57 ps),
+  which `u_merge.output_response_q[24]` needs because its clock arrives
+  61.5 ps after the reference register at FF; the derates between the
+  reference register and the capturing one take another 70 ps. The
+  coalescer's stage 1 and the SM request inputs follow; the request
+  registers sit early at SS and late at FF, so their hold padding costs
+  setup.
+- 32 pins break the 320 ps slew limit at SS: nets from the spine beside the
+  first bank pair into the south band's top row, which setup repair left
+  unbuffered after placement had cut them at 70 um, and the scan enable to
+  the coalescer's stage clock gates, which setup repair moved 190 um after
+  the tree. Three other repairs were tried and not kept
+  (`runs/top_slew_wires.rst`).
+- The top's clock arrives at 533.7 ps at SS against the latency budget of
+  440 ps, and the registers of both levels lie up to 88.9 ps above their
+  mean (the request skid register), against 37 ps.
+- Flat timing misses as the top does (-68.9 ps), and flat hold by 5.0 ps at
+  FF on a short branch of the ready path.
+- The top's record check failed in the release run because the recorded
+  figures were those of the run before; `make signoff` now records its
+  runs' figures.
+- Two mutants of the top's draw and three of the bank's survive; each is
+  argued to have no effect at the ports, without a proof.
 
 ## Use
 
@@ -145,6 +148,14 @@ its version and the steps it runs.
     make ci             # the test command: what CI runs
 
 `make ci` is the test command. `.ci/run` installs what it needs and calls it.
+
+CI runs the sign-off command's bench and coverage checks on both levels and
+its mutant check on the top, both layouts to GDS with the flow's checks
+against `signoff/pending`, the layout checks, the early sign-off, scan shift,
+the unknown start and the equivalence of both levels. Outside CI, for time:
+`make signoff` (about 3 hours), the bank's mutants (25 minutes), `make model`
+and `make views`.
+
 
 ## Documents
 
