@@ -121,8 +121,10 @@ as ``make bench`` builds it:
 caught, 13 hung): 7, 9 and 100 were caught. The same command at 6af4754 left
 survivors 5 and 105 alone: 96.7% of the 30 (29 caught) and 95% of the 20 in
 the control logic (19), against 90% and 85% before; coverage stayed at 99.80%
-of lines and 99.40% of branches. The bank's draw was not run again on the new
-bench; its three survivors are among those without a check below.
+of lines and 99.40% of branches. The bank's check on the same commit
+(``signoff run signoff/tlb_bank.toml --only bench,coverage,mutants -j 6``)
+left survivors 4, 10 and 92 as before: 93.3% and 95%, coverage 99.31% and
+99.27%.
 
 The text of survivor 100 does not say which element's compare was forced; the
 four single elements tried are all caught.

@@ -41,7 +41,7 @@ items of `make signoff`.
 | Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
 | Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `release_c1b887f` |
 | Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `release_c1b887f`; the same at 6af4754 |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `release_c1b887f` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `release_c1b887f`, and the same at 6af4754 (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% (90% and 85% with the bench of c1b887f) | `--only bench,coverage,mutants` at 6af4754 (survivors 5 and 105 have no effect at the ports) |
 | Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `release_c1b887f` |
 | Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `release_c1b887f` |
