@@ -16,9 +16,10 @@ times, layout of commit c1b887f.
 
 **Release 1.0 is not signed off.** Its sign-off is `make signoff`, run once
 from a clean clone of c1b887f (run `release_c1b887f`, 2 hours 56 minutes),
-whose layouts every later commit of the release still builds byte for byte
-(later commits changed the bench, the records, the documents and the
-recording of sign-off figures). The bank `tlb_bank` is signed off: SIGNOFF
+and later commits of the release leave every input of the layouts unchanged
+(they changed the bench, the records, the documents and the recording of
+sign-off figures); the flow rebuilt the same layouts byte for byte from a
+clean clone. The bank `tlb_bank` is signed off: SIGNOFF
 PASS with 29 checks. The top ends SIGNOFF FAIL with 27 checks passing: slack
 (setup -83.1 ps at SS) and electrical (32 pins over the slew limit) are open,
 and the record check failed because the recorded figures were those of the
