@@ -92,3 +92,4 @@ top_mutants_6af4754,tarpon_tlb,signoff,-,-,-,-,-,-,--only bench coverage mutants
 release_c1b887f,both,signoff,-83.1,-45650,5.3,0,0,19449,make signoff from a clean clone of c1b887f (10557 s): bank SIGNOFF PASS 29; top SIGNOFF FAIL 27 pass (slack -83.1 ps SS; 32 slew pins; record stale); flat -68.9/-5.0 ps; clock spread +88.9 ps; 11 of 14 items pass
 views_c1b887f,both,views,-,-,-,-,-,-,make views on the release layouts: 38 checks pass
 bank_mutants_6af4754,tlb_bank,signoff,-,-,-,-,-,-,--only bench coverage mutants at 6af4754: 93.3% and 95% (survivors 4 10 92 without a port-visible effect); coverage 99.31% and 99.27%
+record_c1b887f,tarpon_tlb,signoff,-83.1,-,5.3,-,-,-,--only slack --record on the release layout of c1b887f: setup -83.1 ps and hold +5.3 ps written to runs/signoff.csv (the other recorded figures are those of top_whole3 within the record check's tolerance)

@@ -9,11 +9,11 @@ tarpon_tlb,core_area_um2,227644
 tarpon_tlb,die_area_um2,232076
 tarpon_tlb,excepted_endpoints,336
 tarpon_tlb,exceptions,14
-tarpon_tlb,hold_slack_ns,-0.002289
+tarpon_tlb,hold_slack_ns,0.005251
 tarpon_tlb,max_delays_ns,0.74
 tarpon_tlb,period_ns,0.74074
 tarpon_tlb,power_mw,474.335
-tarpon_tlb,setup_slack_ns,-0.10106
+tarpon_tlb,setup_slack_ns,-0.083082
 tarpon_tlb,synth_cells,78395
 tarpon_tlb,timed_endpoints,103620
 tarpon_tlb,wire_length_um,2.0372e+06

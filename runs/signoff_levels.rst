@@ -450,10 +450,13 @@ crossings, lvs, mutants (90%, 85% with the bench of c1b887f), drc, grid,
 power (474.1 mW at TT), parasitics, corners, macros, exceptions,
 constrained, sdc, routing and levels. Hold passes: +5.3 ps at FF. The record
 check compares the run's figures with ``runs/signoff.csv``, which held those
-of ``top_whole3``; ``make signoff`` ran without ``--record``. The setup
-figure was then recorded from sign-off itself (``signoff run
-signoff/tarpon_tlb.toml --only slack --record`` on the same layout), and
-``make signoff`` now records its runs.
+of ``top_whole3``; ``make signoff`` ran without ``--record``. The slack
+figures were then recorded by sign-off itself (``signoff run
+signoff/tarpon_tlb.toml --only slack --record -j 8`` in the same clone, 31
+minutes: setup -0.083082 ns, hold 0.005251 ns, period; the same slack items
+as the whole run), and ``make signoff`` now records its runs' figures. The
+other recorded figures of the top stay those of ``top_whole3``, which the
+record check found within its tolerance.
 
 Against ``top_whole3``: setup -101.1 to -83.1 ps at SS, 822 to 1,612 failing
 endpoints (20 to 45.7 ns in all, the SM request inputs now among them), -24.6
