@@ -124,8 +124,9 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 - Flat timing misses as the top does (-68.9 ps), and flat hold by 5.0 ps at
   FF on a short branch of the ready path.
 - The top's record check failed in the release run because the recorded
-  figures were those of the run before; `make signoff` now records its
-  runs' figures.
+  figures were those of the run before. Sign-off has since recorded the
+  release layout's slack figures, and `make signoff` now records its runs'
+  figures.
 - Two mutants of the top's draw and three of the bank's survive; each is
   argued to have no effect at the ports, without a proof.
 
