@@ -378,10 +378,13 @@ the run or check that covers it has passed.
        ``sm_rsp_ready`` through two BUFx2 hold cells (57 ps at SS) on the
        ready trunk: ``u_merge.output_response_q[24]``, one AO21 from the
        trunk, is clocked 61.5 ps after the reference register at FF and
-       needs them for hold.
+       needs them for hold. The second came from the routed repair round,
+       which aims for 10 ps of hold at the top since c1b887f and added 915
+       hold cells, timed only on the parasitics from before.
      - high
      - None yet: the padding belongs on that register's own input, or its
-       clock earlier at FF.
+       clock earlier at FF, and the routed round's margin should not pad
+       shared trunks.
      - sign-off's slack check
      - open: -83.1 ps at SS in the release run at c1b887f
 

@@ -166,4 +166,8 @@ What ``top_wire70`` leaves
 - Setup: the SM request inputs now miss by up to 36.0 ps (922 endpoints),
   since the routed repair rounds keep 10 ps of hold there; hold at FF stays at
   +1.1 ps in the flow because the request inputs that need padding miss setup
-  as well.
+  as well. The first routed round found 186 ends under the 10 ps margin and
+  added 915 hold cells, one of them on ``sm_rsp_ready``'s trunk, where the
+  release run's worst setup path passes (-83.1 ps at sign-off against -74.6
+  ps in the flow, whose round times its cells on the parasitics from
+  before). Hold passed at sign-off (+5.3 ps at FF).
