@@ -107,7 +107,8 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 - Top setup misses by 83.1 ps at SS (1,612 endpoints). The worst path runs
   from `sm_rsp_ready` through two hold cells on the ready trunk (57 ps),
   which `u_merge.output_response_q[24]` needs because its clock arrives
-  61.5 ps after the reference register at FF; the derates between the
+  61.5 ps after the reference register at FF (one of them from the routed
+  repair round's new 10 ps hold margin); the derates between the
   reference register and the capturing one take another 70 ps. The
   coalescer's stage 1 and the SM request inputs follow; the request
   registers sit early at SS and late at FF, so their hold padding costs
