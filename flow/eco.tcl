@@ -16,6 +16,22 @@ proc worst {side} {
 }
 puts [format "routed: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 
+# ROUND SETTINGS
+# A level may name a buffer for long routed nets over the slew limit (eco_slew_buffer) and a
+# smaller hold margin for the first round (eco_first_margin).
+foreach {name value} {eco_slew_buffer {} eco_first_margin {}} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
+# The first round may keep a smaller hold margin when it takes padding out, since the second
+# round pads again on the extracted wires.
+if {$from_stage eq "8_route" && $eco_first_margin ne ""} {
+  set release_margin $eco_first_margin
+  set eco_hold_margin $eco_first_margin
+}
+
 # REPAIR ROUND
 # Where the extracted routes miss: padding that hold does not need is taken out of the ends
 # that miss setup, hold is repaired wherever it misses, and setup only by no more than a
@@ -27,7 +43,9 @@ set repair_setup [expr {$setup < 0 && $setup >= -$eco_reach}]
 if {$setup < -$eco_reach} {
   puts [format "routed: a setup miss of %.1f ps is beyond a repair round (%d ps)" $setup $eco_reach]
 }
-set repaired [expr {$setup < 0 || $hold < $eco_hold_margin}]
+set slow_pins [slow_load_pins $place_case_lifted]
+puts "routed: [llength $slow_pins] pins over the slew limit"
+set repaired [expr {$setup < 0 || $hold < $eco_hold_margin || ($eco_slew_buffer ne "" && [llength $slow_pins])}]
 if {$repaired} {
   remove_fillers
   global_route -start_incremental
@@ -43,6 +61,9 @@ if {$repaired} {
   }
   if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$eco_slew_buffer ne ""} {
+    buffer_slow_loads $eco_slew_buffer $place_case_lifted
   }
   detailed_placement
   check_placement -verbose

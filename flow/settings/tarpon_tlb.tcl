@@ -136,12 +136,18 @@ set groute_repairs {setup pad}
 # over its span.
 set clock_route_stretch 1.25
 set route_congestion -allow_congestion
-# Sign-off's extraction reads the SM request inputs' hold at FF 3 to 4 ps below the flow's,
-# and flat timing another 4 to 5 ps below the top alone (run top_whole3: -2.3 and -6.7 ps
-# where the flow read +1.1), so the routed rounds aim for 10 ps of hold; an end that misses
-# setup as well gets no padding from them.
-set eco_hold_margin 10
-set release_margin 10
+# The first round takes hold padding out down to 4 ps of hold at FF, and the second pads again
+# to 12 ps on the first round's extracted wires, because the final extraction reads up to 12 ps
+# less than that round's own estimate. With 10 ps in both rounds, the SM request inputs kept up
+# to 27 ps of hold slack at FF and missed setup at SS by 36 ps. An end that misses setup as
+# well gets no padding from them.
+set eco_hold_margin 12
+set release_margin 12
+set eco_first_margin 4
+# Nets from the spine beside the first pair into the south band's top row, and the scan enable
+# to clock gates that setup repair moved after the tree, are routed at two to four times their
+# span there, so each routed round buffers those left over the slew limit.
+set eco_slew_buffer BUFx6f_ASAP7_75t_L
 
 # UPPER LAYERS
 # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis. They carry
