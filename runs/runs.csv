@@ -93,3 +93,11 @@ release_c1b887f,both,signoff,-83.1,-45650,5.3,0,0,19449,make signoff from a clea
 views_c1b887f,both,views,-,-,-,-,-,-,make views on the release layouts: 38 checks pass
 bank_mutants_6af4754,tlb_bank,signoff,-,-,-,-,-,-,--only bench coverage mutants at 6af4754: 93.3% and 95% (survivors 4 10 92 without a port-visible effect); coverage 99.31% and 99.27%
 record_c1b887f,tarpon_tlb,signoff,-83.1,-,5.3,-,-,-,--only slack --record on the release layout of c1b887f: setup -83.1 ps and hold +5.3 ps written to runs/signoff.csv (the other recorded figures are those of top_whole3 within the record check's tolerance)
+top_recut,tarpon_tlb,final,-122.5,-19362,3.0,0,0,-,placement cuts wires at 70 um again after setup repair and slew is repaired again after the tree: -434 ps at placement and 41 pins over the slew limit; not taken (runs/top_routed_rounds.rst)
+top_recut_margin4,tarpon_tlb,final,-122.5,-10519,0.8,0,0,-,top_recut with both routed rounds at 4 ps of hold: 42 pins over the slew limit; not taken
+top_margin4,tarpon_tlb,final,-74.7,-17314,-5.1,0,0,-,both routed rounds keep 4 ps of hold: the SM request inputs leave the worst paths but hold misses by 5.1 ps at FF; not taken
+top_eco_slew2,tarpon_tlb,final,-74.9,-25931,1.0,0,0,-,each routed round buffers the nets still over the slew limit halfway along their route: 2 pins over the limit (30 before)
+top_trunk_kept,tarpon_tlb,final,-75.2,-16567,-16.4,0,0,-,the ready tree held out of the routed rounds' hold repair: 292 output-register ends left without padding; not taken
+top_margin4_10,tarpon_tlb,final,-73.1,-17714,-1.8,0,0,-,slew buffers with the first routed round at 4 ps of hold and the second at 10 ps: one request input misses hold; not taken
+top_hold_over_setup,tarpon_tlb,final,-92.7,-29214,-1.5,0,0,-,top_margin4_10 with the last round's hold repair allowed to break setup and padding of eight ends or fewer moved off shared nets: a third hold cell on the ready trunk; not taken
+top_margin4_12,tarpon_tlb,final,-75.6,-17716,1.0,0,0,-,committed 48a863f: slew buffers with the first routed round at 4 ps of hold and the second at 12 ps: no pin over the slew limit in the flow (scan enable free)
