@@ -117,7 +117,8 @@ $(FLOW)/%/8_route.odb: $(FLOW)/%/sums/route
 	$(call layout_stage,route)
 
 # The routed level is extracted in one session and repaired, where it misses, in the next; a
-# second round takes what the first one's new cells and wires left.
+# second round takes what the first one's new cells and wires left, and a last one mends only
+# the hold and slew misses that the second round's routing left.
 $(FLOW)/%/sums/eco: $(FLOW)/%/8_route.odb flow/extract.tcl flow/eco.tcl flow/hold.tcl $$(LEVEL_FILES) FORCE
 	$(refresh_sum)
 $(FLOW)/%/8_1_eco.odb: $(FLOW)/%/sums/eco
@@ -125,6 +126,8 @@ $(FLOW)/%/8_1_eco.odb: $(FLOW)/%/sums/eco
 	$(call layout_stage,eco,STAGE=8_route)
 	$(call layout_stage,extract,STAGE=8_1_eco)
 	$(call layout_stage,eco,STAGE=8_1_eco)
+	$(call layout_stage,extract,STAGE=8_1_eco)
+	$(call layout_stage,eco,STAGE=8_1_eco ROUND=last)
 
 $(FLOW)/%/sums/final: $(FLOW)/%/8_1_eco.odb flow/final.tcl constraints/%_shift.sdc $$(LEVEL_FILES) FORCE
 	$(refresh_sum)

@@ -32,6 +32,14 @@ if {$from_stage eq "8_route" && $eco_first_margin ne ""} {
   set eco_hold_margin $eco_first_margin
 }
 
+# The last round (ROUND=last) mends only ends that miss hold, with fast buffers in front of their
+# own pins even where that costs setup, and slew. The second round's routing moves clock wires
+# of its neighbours: on one run the SM request registers' clock came 9 ps later at FF.
+set last_round [expr {[info exists ::env(ROUND)] && $::env(ROUND) eq "last"}]
+if {$last_round} {
+  set eco_hold_margin 0
+}
+
 # REPAIR ROUND
 # Where the extracted routes miss: padding that hold does not need is taken out of the ends
 # that miss setup, hold is repaired wherever it misses, and setup only by no more than a
@@ -45,21 +53,23 @@ if {$setup < -$eco_reach} {
 }
 set slow_pins [slow_load_pins $place_case_lifted]
 puts "routed: [llength $slow_pins] pins over the slew limit"
-set repaired [expr {$setup < 0 || $hold < $eco_hold_margin || ($eco_slew_buffer ne "" && [llength $slow_pins])}]
+set repaired [expr {($setup < 0 && !$last_round) || $hold < $eco_hold_margin || ($eco_slew_buffer ne "" && [llength $slow_pins])}]
 if {$repaired} {
   remove_fillers
   global_route -start_incremental
-  if {$setup < 0} {
+  if {$setup < 0 && !$last_round} {
     release_hold $release_margin
   }
   # New cells have no parasitics until the next extraction, so hold is repaired only to the
   # level's ECO margin (zero unless its settings name more), a fast buffer needs twice the
   # usual setup reserve, and setup is repaired a few ps past zero.
-  if {$hold < $eco_hold_margin} {
+  if {$hold < $eco_hold_margin && $last_round} {
+    pad_hold 0 -1e9 $hold_fix_buffer {} 5000
+  } elseif {$hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
     pad_hold $eco_hold_margin [expr {2 * $hold_fix_setup_reserve}] $hold_fix_buffer {}
   }
-  if {$repair_setup} {
+  if {$repair_setup && !$last_round} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$eco_slew_buffer ne ""} {

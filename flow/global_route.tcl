@@ -38,6 +38,26 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/${level}_gl
 
 # REPAIR ON GLOBAL ROUTES
 # Each level names the repairs that it makes here (groute_repairs: design, setup, hold, pad).
+# Setup repair pads hold as well. The buffer trees of the ports that a level names get none
+# of that padding here, since the global routes' estimates of their registers' clocks are
+# early at FF; the routed rounds pad them on extracted wires.
+set kept_off {}
+if {[info exists groute_hold_kept_off]} {
+  foreach port $groute_hold_kept_off {
+    set nets [list [get_nets -of_objects [get_ports $port]]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach pin [get_pins -quiet -of_objects [lindex $nets $index] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    lappend kept_off {*}$nets
+  }
+  set_dont_touch $kept_off
+}
 global_route -start_incremental
 if {"design" in $groute_repairs} {
   repair_design
@@ -54,6 +74,9 @@ if {"hold" in $groute_repairs} {
   # routes and has the setup slack to carry it.
   source flow/hold.tcl
   pad_hold $hold_margin $hold_fix_setup_reserve $hold_fix_buffer {estimate_parasitics -global_routing}
+}
+if {[llength $kept_off]} {
+  unset_dont_touch $kept_off
 }
 detailed_placement
 check_placement -verbose

@@ -4,11 +4,11 @@
 # such pin gets one fast buffer in front of it, as long as its setup slack covers it. The
 # target is a little above the margin, because extraction reads hold up to 3 ps worse than the
 # global routes.
-proc pad_hold {margin reserve buffer estimate} {
+proc pad_hold {margin reserve buffer estimate {count 200}} {
   set target [expr {$margin + 3}]
   for {set round 0} {$round < 3} {incr round} {
     set fixed 0
-    foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count $count -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
       if {![llength $setup_paths]} {

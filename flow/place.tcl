@@ -49,6 +49,47 @@ proc restore_port_buffers {names} {
   puts "port buffers: [llength $restored] restored ([join $restored { }])"
 }
 
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Global placement leaves a clock gate by the logic of its enable, up to 110 um from the
+# registers that it clocks, and the tree then reaches them from the gate over one long wire.
+# Each gate farther than the level's bound from the centre of its registers is put there.
+if {[info exists gate_distance]} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+    if {!$loads} {
+      continue
+    }
+    set x [expr {$sum_x / $loads}]
+    set y [expr {$sum_y / $loads}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu $gate_distance]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "clock gates: $moved moved to the centre of their registers"
+  detailed_placement
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
 set buffered_ports [ports_with_buffers]

@@ -110,6 +110,10 @@ set place_cap_margin 20
 # band (123 um placed, 264 um routed), and placement estimated those nets at 100 to 120 ps.
 set place_repair_options {-case_ports -max_wire_length 70}
 set place_case_lifted {scan_en 0}
+# Clock gates farther than this from the centre of their registers are moved there before the
+# electrical repair: the merge queues' gates stood up to 114 um from their entries, and the
+# tree reached those over 300 um of wire from a buffer beside each gate.
+set gate_distance 20
 
 # SCAN CHAINS
 # Chains 0 to 31 on clk, chain k through chain k % 4 of bank k / 4; chain 32 on pclk.
@@ -131,19 +135,24 @@ set clock_trunk_step 150
 # walk registers missed hold by up to 20 ps there and after routing. A route with overflow is
 # taken on to detailed routing, so that its markers and slack can be read.
 set groute_repairs {setup pad}
+# The global routes read the SM output registers' clock early at FF, and setup repair there
+# padded sm_rsp_ready's shared buffer tree for hold with up to three cells (100 ps at SS) that
+# every output register then paid for. That tree gets no padding on the global routes; the
+# routed rounds pad on extracted wires what it needs.
+set groute_hold_kept_off {sm_rsp_ready}
 # The global routes sent clock nets of the merge FIFOs round the south band's congestion, to
 # 250 ps of slew and 200 ps of skew, so the top's clock nets go first, each within a quarter
 # over its span.
 set clock_route_stretch 1.25
 set route_congestion -allow_congestion
-# The first round takes hold padding out down to 4 ps of hold at FF, and the second pads again
+# The first round takes hold padding out down to 8 ps of hold at FF, and the second pads again
 # to 12 ps on the first round's extracted wires, because the final extraction reads up to 12 ps
 # less than that round's own estimate. With 10 ps in both rounds, the SM request inputs kept up
 # to 27 ps of hold slack at FF and missed setup at SS by 36 ps. An end that misses setup as
-# well gets no padding from them.
+# well gets no padding from them; the last round pads what still misses.
 set eco_hold_margin 12
 set release_margin 12
-set eco_first_margin 4
+set eco_first_margin 8
 # Nets from the spine beside the first pair into the south band's top row, and the scan enable
 # to clock gates that setup repair moved after the tree, are routed at two to four times their
 # span there, so each routed round buffers those left over the slew limit.
