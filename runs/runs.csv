@@ -101,3 +101,9 @@ top_trunk_kept,tarpon_tlb,final,-75.2,-16567,-16.4,0,0,-,the ready tree held out
 top_margin4_10,tarpon_tlb,final,-73.1,-17714,-1.8,0,0,-,slew buffers with the first routed round at 4 ps of hold and the second at 10 ps: one request input misses hold; not taken
 top_hold_over_setup,tarpon_tlb,final,-92.7,-29214,-1.5,0,0,-,top_margin4_10 with the last round's hold repair allowed to break setup and padding of eight ends or fewer moved off shared nets: a third hold cell on the ready trunk; not taken
 top_margin4_12,tarpon_tlb,final,-75.6,-17716,1.0,0,0,-,committed 48a863f: slew buffers with the first routed round at 4 ps of hold and the second at 12 ps: no pin over the slew limit in the flow (scan enable free)
+top_gate_clones,tarpon_tlb,cts,-78.0,-19319,5.2,-,-,-,the tree builder allowed to copy clock gates: the tree came out as before; stopped (runs/top_clock_gates.rst)
+top_gates_moved,tarpon_tlb,final,-90.5,-20043,-2.6,0,0,-,175 clock gates moved to the centre of their registers at placement: tree -74.9 ps and global routes -163.2 ps but three hold cells on the ready tree; not taken
+top_ready_tree_free,tarpon_tlb,final,-50.2,-3933,-9.8,0,0,-,top_gates_moved without hold padding on the ready tree on the global routes: mean clock 465.3 ps SS; the second routed round moved the request registers' clock 9 ps later at FF; not taken
+top_last_round,tarpon_tlb,final,-77.2,-13502,-5.7,0,0,-,top_ready_tree_free with a last round padding 1212 pins that missed hold: hold still missed; not taken
+top_gates_last12,tarpon_tlb,final,-50.3,-14868,2.4,0,0,-,top_last_round with 12 ps of hold in both rounds: one pin over the slew limit; not taken
+top_gates_last8,tarpon_tlb,final,-66.1,-9517,3.0,0,0,-,committed 0e24200: top_last_round with 8 ps in the first round and 12 in the second: mean clock 461.6 ps SS and 331.7 ps FF; no pin over the slew limit (scan enable free)
