@@ -107,3 +107,7 @@ top_ready_tree_free,tarpon_tlb,final,-50.2,-3933,-9.8,0,0,-,top_gates_moved with
 top_last_round,tarpon_tlb,final,-77.2,-13502,-5.7,0,0,-,top_ready_tree_free with a last round padding 1212 pins that missed hold: hold still missed; not taken
 top_gates_last12,tarpon_tlb,final,-50.3,-14868,2.4,0,0,-,top_last_round with 12 ps of hold in both rounds: one pin over the slew limit; not taken
 top_gates_last8,tarpon_tlb,final,-66.1,-9517,3.0,0,0,-,committed 0e24200: top_last_round with 8 ps in the first round and 12 in the second: mean clock 461.6 ps SS and 331.7 ps FF; no pin over the slew limit (scan enable free)
+signoff_48a863f,both,signoff,-,-,-,-,-,-,make signoff at 48a863f: bank SIGNOFF PASS 28; the top's run stopped when the disk filled (experiment folders); not repeated since 0e24200 changed the layout
+signoff_0e24200,both,signoff,-72.0,-28760,4.4,0,0,19725,make signoff at 0e24200 (11593 s): bank SIGNOFF PASS 28; top SIGNOFF FAIL 27 pass (slack -72.0 ps SS and -14.4 ps TT open; electrical failed only on its stale pending row); flat -57.2/-5.4 ps; clock spread +74.6 ps; 11 of 14 items pass
+electrical_601f8b0,tarpon_tlb,signoff,-,-,-,-,-,-,--only electrical at 601f8b0 (the layout of 0e24200 with the electrical pending row removed): 13 of 13 items pass
+views_0e24200,both,views,-,-,-,-,-,-,make views on the layouts of 0e24200: 38 checks pass

@@ -477,3 +477,73 @@ output register), and the worst flat hold is ``sm_rsp_ready`` into
 ``u_merge.output_response_q[65]`` at FF, one gate from the ready trunk.
 
 ``make views THREADS=2`` in the same clone passed its 38 checks.
+
+Both levels after release 1.0 (signoff_0e24200)
+------------------------------------------------
+
+A first ``make signoff`` at 48a863f signed the bank off (28 checks) and then
+stopped in the top's run when the disk filled with experiment folders; it was
+not repeated, because 0e24200 changed the layout.
+
+``make signoff`` at 0e24200 (clock gates beside their registers, no hold
+padding on the ready tree at global route, slew buffers and three hold
+rounds on the routed top; ``runs/top_clock_gates.rst``,
+``runs/top_routed_rounds.rst``), in the clone of the release run: the layouts
+item rebuilt every stage whose inputs had changed (the top from its
+floorplan, the bank from its global route, whose layout came out byte for
+byte that of 52adfeb), and ``make signoff`` now passes ``--record``, so the
+record check wrote its figures instead of comparing them::
+
+   PASS layouts: both levels built to GDS, ECO rounds included
+   PASS signoff_tlb_bank: SIGNOFF PASS tlb_bank: 28 passed
+   FAIL signoff_tarpon_tlb: SIGNOFF FAIL tarpon_tlb (not signed off): 27 passed; failed: electrical; open: slack
+   FAIL flat_timing: worst setup -57.2 ps (func SS), worst hold -5.4 ps (func FF), 4 sessions
+   PASS ir_sum: bank + top per rail: VDD 0.440 + 1.789 = 2.229 %, VSS 0.431 + 1.501 = 1.933 % (limit 3 %)
+   PASS scan_shift: 37 chains at 2 levels, 2368 bits checked, 0 unknown, 0 wrong
+   PASS unknown_start: 4 of 4 runs pass (routed netlist and RTL of each level)
+   PASS layout_checks: 26 of 26 checks pass
+   PASS equivalence_tlb_bank: tlb_bank equivalence exit 0 after 5 s
+   PASS equivalence_tarpon_tlb: tarpon_tlb equivalence exit 0 after 11 s
+   PASS bank_utilization: 62.2% (target 62%, held to 60 to 64)
+   PASS slvt_share: tlb_bank 4.6%, tarpon_tlb 20.7% (limit 35%)
+   PASS channel_widths: 10 channels, widest 10.80 um, 0 cells in them, 0 failed (limit 12 um)
+   FAIL clock_levels: SS insertion 476.5 ps, spread 93.7 ps (-19.1/+74.6 about the mean), banks 175.9 to 176.3 ps from their pins; FF insertion 349.7 ps, spread 73.3 ps (-18.1/+55.2 about the mean), banks 117.5 to 117.9 ps from their pins; limit 37.0 ps from the mean
+   signoff: 11 passed, 3 failed, 11593 s
+
+The bank's figures are those of the release run: setup +6.3 ps, hold
++4.9 ps, IR drop 0.44% and 0.43%, mutants 93.3% and 95%, 47.22 mW.
+
+The top::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row tarpon_tlb:electrical: remove the row
+   OPEN  slack        34 of 36 items passed
+         fail setup/func/SS: -0.072035 ns (at least 0), sm_rsp_ready to u_merge.ready_toggle_q[2]$_DFF_P_/D; 1538 of 51395 endpoints miss, by 28.76 ns in all
+         fail setup/func/TT: -0.014424 ns (at least 0), sm_rsp_ready to u_merge.ready_toggle_q[2]$_DFF_P_/D; 3 of 51395 endpoints miss, by 0.01762 ns in all
+   PASS  clocks       16 of 16 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tarpon_tlb (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every slew, load and fanout item passed at every corner and mode; the
+check failed only because ``signoff/pending`` still listed it. With that row
+removed (601f8b0), ``signoff run signoff/tarpon_tlb.toml --only electrical
+-j 2`` on the same layout passed, 13 of 13 items. Hold passes (+4.4 ps at
+FF, +11.2 at TT). The clocks check read the top's mean arrival at 491.1 ps
+at SS, 405.3 at TT and 359.6 at FF, port registers 24.5 ps from it, clock
+slew 43.0 ps at TT. Power 472.6 mW, IR drop 1.79% (VDD), SLVT 20.7%, cells
+78,395, mutants 96.7% and 95%, coverage 99.80% and 99.40%.
+
+Against the release run: setup -83.1 to -72.0 ps at SS, 1,612 to 1,538
+failing endpoints (45.7 to 28.8 ns in all), -8.7 to -14.4 ps at TT; hold
++5.3 to +4.4 ps at FF; slew 32 pins over the limit to none; mean clock
+533.7 to 491.1 ps at SS. The SM request inputs miss by up to 39.2 ps
+(1,151 endpoints), where the flow's extraction read -5.1 ps. The flat
+figures by path group::
+
+   mode   corner    setup     hold  into_bank  into_bank  from_bank  from_bank
+   func   SS        -57.2     19.7       50.0      122.0      -26.2       28.7
+   func   FF         29.7     -5.4      309.2       60.5      271.3        9.4
+   shift  SS        502.8     19.7     3309.2      122.0     3233.1       28.7
+   shift  FF        585.6     -5.4     3568.5       60.5     3530.6        9.4
+
+``make views`` in the same clone passed its 38 checks.

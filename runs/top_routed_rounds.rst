@@ -181,5 +181,8 @@ What failed or went unchecked
 - The router's own repair of a standing clock tree, tried on the routed top
   for the late merge queue and request skid registers, changed no clock
   cell.
-- The flow's figures above are estimates of its own extraction; sign-off's
-  run on 48a863f is recorded in ``runs/signoff_levels.rst``.
+- The flow's figures above are its own extraction. ``make signoff`` on
+  48a863f signed the bank off again (SIGNOFF PASS, 28 checks) and then
+  stopped in the top's run when the disk filled (``OSError: [Errno 28] No
+  space left on device``); it was not repeated, since 0e24200 changed the
+  layout, and its sign-off is in ``runs/signoff_levels.rst``.
