@@ -7,7 +7,7 @@ to R12 are from that review. The changes that followed (queue depth, fill
 flow control, invalidation, walk order and the latency count) were reviewed
 the same way and gave cases S1 to S6. The changes after the RTL freeze were
 reviewed the same way: the SM response path (M0 to M2) and the reset of the
-APB crossing (A1). The closure of the top's timing gave findings C1 to C8,
+APB crossing (A1). The closure of the top's timing gave findings C1 to C9,
 each worked from the reports of a routed layout or a sign-off run.
 
 The fixes are in *Tarpon-TLB specification* and *Tarpon-TLB interface*. Bench
@@ -306,9 +306,9 @@ the run or check that covers it has passed.
        SLVT buffers in leaf clusters (256 to 183 ps), a trunk of BUFx24 and
        a fixed H to the bank pins at the top (601 to 480 ps at SS, 376 to
        338 ps at FF).
-     - ``runs/clock_latency.rst``; ``make signoff``'s clock check
-     - open: the budget of 440 ps at SS is missed by about 40 ps, and the
-       request registers sit early at SS and late at FF
+     - ``runs/clock_latency.rst``, ``runs/top_clock_gates.rst``; ``make
+       signoff``'s clock check
+     - open: the top's mean arrival is 491.1 ps at SS and 359.6 ps at FF (sign-off's clocks check at 0e24200) against the budget of 440 ps, and the request registers sit 9 ps late at SS and 7 ps late at FF
    * - C2
      - ``sm_rsp_ready`` selected 585 register inputs through seven cells
        (242 to 258 ps) and missed setup by up to 129 ps at SS.
@@ -326,13 +326,12 @@ the run or check that covers it has passed.
      - Response pins east of the spine's middle and request pins west of
        it; slew and load repaired at placement with a fifth of each limit
        in hand, the scan enable included; clock nets routed first.
+       Each routed repair round then buffers every net still over the
+       limit halfway along its route (48a863f).
      - the flow's final limit report; sign-off's electrical check
-     - open: 32 pins over the limit at SS in the release run at c1b887f
-       (54 in ``top_whole3``), after wires were cut at 70 um at placement
-       and the scan enable was repaired free (``runs/top_slew_wires.rst``);
-       the rest run from the spine beside the first pair into the band's
-       top row, and the coalescer's stage clock gates, which setup repair
-       moved 190 um after the tree
+     - passed: no pin over any slew, load or fanout limit at any corner or mode in the run of make signoff at 0e24200, whose check failed only on its stale pending row (``--only electrical`` at 601f8b0: 13 of 13) (32 pins over the limit at SS in the release run at
+       c1b887f, 54 in ``top_whole3``; ``runs/top_slew_wires.rst``,
+       ``runs/top_routed_rounds.rst``)
    * - C4
      - Hold into and out of the spine's walk registers missed by up to
        14.6 ps at FF, from a skew between the north band and the spine.
@@ -382,11 +381,25 @@ the run or check that covers it has passed.
        which aims for 10 ps of hold at the top since c1b887f and added 915
        hold cells, timed only on the parasitics from before.
      - high
-     - None yet: the padding belongs on that register's own input, or its
-       clock earlier at FF, and the routed round's margin should not pad
-       shared trunks.
+     - The ready tree gets no hold padding on the global routes, where setup
+       repair had put up to three cells on it (0e24200); holding it out of
+       the routed rounds' padding as well left 292 ends without hold
+       (-16.4 ps), and moving padding that eight ends or fewer need off the
+       trunk found no such cell (``runs/top_routed_rounds.rst``).
      - sign-off's slack check
-     - open: -83.1 ps at SS in the release run at c1b887f
+     - open: no hold cell on the worst ready path at 0e24200; the ready paths still miss setup by 72.0 ps at SS, from the derates, a capturing register 28 ps before the reference and about 210 ps of tree and multiplexer
+   * - C9
+     - The merge queues' and the request skid registers' clocks arrived 30 to
+       75 ps after the mean at SS: each gate stood beside the logic of its
+       enable, up to 114 um from its registers, and the tree reached them
+       over 200 to 330 um of wire from a buffer beside the gate. The clock
+       spread over both levels was -21.2 to +88.9 ps against 37 ps.
+     - medium
+     - Placement moves every clock gate farther than 20 um from the centre
+       of its registers to that centre (175 gates): the top's mean arrival
+       fell from 516 to 462 ps at SS (``runs/top_clock_gates.rst``).
+     - ``make signoff``'s clock item; sign-off's clocks check
+     - open: the spread over both levels fell from -21.2/+88.9 to -19.1/+74.6 ps at SS and the top's mean from 533.7 to 491.1 ps (make signoff at 0e24200); 421 registers lie over 37 ps above the mean, most in the coalescer's stage 2
 
 Drain-first invalidation
 ------------------------

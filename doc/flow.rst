@@ -341,6 +341,15 @@ port's buffer: the stage lists the ports that meet buffers alone before it
 and puts one back on each that it left meeting logic. The global-route stage
 reports slew with the scan enable free, as sign-off sees it.
 
+Before that repair, the top's placement stage moves each clock gate that
+stands more than 20 um from the centre of the registers it clocks to that
+centre (175 gates). Global placement leaves a gate beside the logic of its
+enable, up to 114 um from its registers in the merge queues, and the tree
+builder starts a gated branch at its gate, so those registers were reached
+over 200 to 330 um of wire and came 30 to 75 ps after the mean arrival. With
+the gates moved the top's mean register arrival fell from 516 to 462 ps at SS
+(``runs/top_clock_gates.rst``).
+
 Clock trees
 -----------
 
@@ -390,13 +399,13 @@ at 45 ps had seven levels and 256 ps of insertion in the bank
      - 13.7 / 12.7 ps
      - 46.2 ps
    * - ``tarpon_tlb``
-     - 480.5 ps
-     - 338.4 ps
-     - 15.9 / 14.6 ps
-     - 122.7 ps, at a buffer inside a gated branch
+     - 461.6 ps
+     - 331.7 ps
+     - 21.4 / 19.5 ps
+     - 215.9 ps, at a buffer inside a gated branch
 
 Both rows are the flow's final report with extracted parasitics, the bank at
-52adfeb and the top at a22213d. The specification's limit on port registers
+52adfeb and the top at 0e24200. The specification's limit on port registers
 is 5% of the period or 30 ps.
 
 Routing
@@ -410,7 +419,11 @@ leaves get one fast buffer each where setup allows (``flow/hold.tcl``). The
 top repairs setup, and then gives that fast buffer alone to every end that
 misses hold and has the setup slack for it, since full hold repair padded
 the 1,152 SM inputs and overfilled the south band; that took the routed
-top's hold from -19.8 ps to -8.3 ps (``runs/top_grid_hold_pad.rst``). The global route is judged
+top's hold from -19.8 ps to -8.3 ps (``runs/top_grid_hold_pad.rst``). Setup
+repair pads hold too, and at the top the buffer tree of ``sm_rsp_ready`` is
+held out of it (dont_touch for the stage's repairs): it put up to three cells
+(100 ps at SS) there, in front of all 292 output registers, on the global
+routes' early estimate of their clock. The global route is judged
 before detailed routing: the bank ended without overflow (its tightest gcells
 at 100%), at -6.2 ps of setup before repair and +1.9 ps after it. The spine of the top is measured by ``scripts/congestion_map.tcl`` from
 the global route guides.
@@ -418,7 +431,7 @@ the global route guides.
 After detailed routing the antenna rules are checked (ASAP7 has none), the rows
 are filled with plain fillers only (decaps laid after the router can break
 spacing to its wires), and the level is extracted and repaired where it misses,
-in up to two rounds of incremental global and detailed routing. The final
+in up to three rounds of incremental global and detailed routing. The final
 report (``flow/final.tcl``) extracts the parasitics, reads them for each
 corner with ``read_spef -corner``, and reports setup and hold at SS, TT and FF
 in both modes, electrical limits, unconstrained endpoints, clock slew, clock
@@ -465,39 +478,50 @@ Routed results
      - ``tarpon_tlb``
    * - Setup WNS, SS, extracted
      - +8.1 ps (sign-off +6.3 ps)
-     - -74.6 ps, TNS -26.0 ns (sign-off -83.1 ps)
+     - -66.1 ps, TNS -9.5 ns (sign-off -72.0 ps, TNS -28.8 ns)
    * - Hold WNS, FF, extracted
      - +3.5 ps (sign-off +4.9 ps)
-     - +1.1 ps (sign-off +5.3 ps)
+     - +3.0 ps (sign-off +4.4 ps)
    * - Router markers
      - 0
      - 0
    * - Pins over the slew limit
      - 0
-     - 30 (sign-off 32 at SS)
+     - 0 (sign-off: every limit met)
    * - Sign-off
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF FAIL, 27 checks pass; slack, electrical and record fail
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF FAIL, 27 checks pass; slack open, electrical failed on its
+       stale pending row alone
 
-The flow's figures are from its final report in the release run of ``make
-signoff`` at c1b887f (the bank's layout is byte for byte that of 52adfeb);
-sign-off's are from its own extraction in the same run
-(``runs/signoff_levels.rst``). Paths through the SRAMs rest on
+The flow's figures are from its final report in the run of ``make signoff``
+at 0e24200 (the bank's layout is byte for byte that of 52adfeb); sign-off's
+are from its own extraction in the same run (``runs/signoff_levels.rst``).
+Sign-off reads the SM request inputs up to 34 ps worse at SS than the flow's
+extraction (-39.2 against -5.1 ps), so the flow's slack overstates the top's. Paths through the SRAMs rest on
 their typical-only view and are estimates. Every miss stands in
 ``signoff/pending``.
 
 The routed ECO stage (``flow/eco.tcl``) first takes hold padding out where
 an end misses setup and its worst path's padding cells hold more than the
 fast corner needs: one cell at a time, nearest the end first, while the hold
-slack through the cell less its own FF delay keeps 8 ps (10 ps at the top,
-whose rounds also repair hold up to 10 ps where setup leaves room, since
-sign-off's extraction and flat timing read the SM inputs' hold lower than
-the flow does). The padding was
+slack through the cell less its own FF delay keeps 8 ps. The padding was
 placed on the global routes' estimates, which read the SM request registers'
 clock 25 ps later at FF than extraction does. Hold is then repaired where it
-misses, and setup only within 20 ps of closing. A slew repair in the same
-stage was tried and not kept: its 1,705 buffers left the router at 32
-violations.
+misses, and setup only within 20 ps of closing. At the top the first round
+keeps 8 ps and the second pads again to 12 ps on the first round's extracted
+wires, because the second round's own estimate reads hold up to 12 ps above
+the final extraction; with 10 ps in both rounds the SM request inputs kept up
+to 27 ps of hold slack at FF. The second round's routing can move its
+neighbours' clock wires (once the request registers' clock came 9 ps later at
+FF), so a last round gives each end that still misses hold fast buffers in
+front of its own pin, even where that costs setup. Each round at the top
+also puts one BUFx6f halfway along every net that still breaks the slew
+limit, scan enable free, on the leg of its route that runs clear of the
+banks, driving its slow loads (``runs/top_routed_rounds.rst``): these nets
+run from the spine beside the first pair into the south band's top row, at
+two to four times their span.
+A general slew repair in the same stage was tried first and not kept: its
+1,705 buffers left the router at 32 violations.
 
 Sign-off target
 ---------------

@@ -182,19 +182,19 @@ insertion delay, which the top's tree feeds early.
      - 120.6 ps
      - flow's final report (layout of 52adfeb, unchanged at c1b887f); TT from the flat clock check at a22213d
    * - ``tarpon_tlb``, its own registers
-     - 533.7 ps
-     - 435.7 ps
-     - 383.6 ps
-     - sign-off's clocks check in the release run of ``make signoff`` at c1b887f
+     - 491.1 ps
+     - 405.3 ps
+     - 359.6 ps
+     - sign-off's clocks check in the run of ``make signoff`` at 0e24200
    * - every register of both levels, flat
-     - 516.4 ps
+     - 476.5 ps
      - not measured
-     - 373.9 ps
+     - 349.7 ps
      - ``make signoff``'s clock item in the same run
 
-At SS the flat registers lie 21.2 ps below to 88.9 ps above the mean (the
-latest is the request skid register), beyond the 37 ps that the
-specification allows; that item is open.
+At SS the flat registers lie 19.1 ps below to 74.6 ps above the mean (the
+latest are in merge queue 6), beyond the 37 ps that the specification
+allows; that item is open.
 
 Pins
 ----

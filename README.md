@@ -12,40 +12,43 @@ invalidations over APB.
 ![Routed top, four bank pairs along the spine](doc/layout_top.png)
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
-times, layout of commit c1b887f.
+times, layout of commit 0e24200.
 
-**Release 1.0 is not signed off.** Its sign-off is `make signoff`, run once
-from a clean clone of c1b887f (run `release_c1b887f`, 2 hours 56 minutes),
-and later commits of the release leave every input of the layouts unchanged
-(they changed the bench, the records, the documents and the recording of
-sign-off figures); the flow rebuilt the same layouts byte for byte from a
-clean clone. The bank `tlb_bank` is signed off: SIGNOFF
-PASS with 29 checks. The top ends SIGNOFF FAIL with 27 checks passing: slack
-(setup -83.1 ps at SS) and electrical (32 pins over the slew limit) are open,
-and the record check failed because the recorded figures were those of the
-run before. Of the project's own items, flat timing and the clock spread
-across both levels fail; the other nine pass.
+**The design is not signed off.** Its latest sign-off is `make signoff` on
+commit 0e24200 (run `signoff_0e24200`, 3 hours 13 minutes), in a clone whose
+build folder held the stages of release 1.0: every stage whose inputs had
+changed was rebuilt, both levels to GDS, and the bank's layout came out byte
+for byte that of 52adfeb. Later commits change only the records, the
+documents and `signoff/pending`. The bank `tlb_bank` is signed off: SIGNOFF
+PASS with 28 checks. The top ends SIGNOFF FAIL with 27 checks passing: slack
+is open (setup -72.0 ps at SS), and electrical failed only on its pending
+row, since every slew, load and fanout item passed; with that row removed,
+`signoff run --only electrical` on the same layout passed (13 of 13). Of
+the project's own items, flat timing and the clock spread across both levels
+fail; the other nine pass. Release 1.0 (tag v1.0, layout of c1b887f, top
+setup -83.1 ps and 32 pins over the slew limit) is recorded in
+`runs/signoff_levels.rst`.
 
 ## Targets and results
 
-Figures come from the release run unless another run is named: the sign-off
-command (`signoff run`, whole or `--only` as named) or the project's own
-items of `make signoff`.
+Figures come from the run `signoff_0e24200` unless another run is named:
+the sign-off command (`signoff run`, whole or `--only` as named) or the
+project's own items of `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `release_c1b887f` |
+| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `signoff_0e24200` |
 | Hitting lookups a cycle, 4 banks | at least 2.6 | 3.327 | `make bench-four-banks` at f9d618d |
-| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `release_c1b887f` |
+| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `signoff_0e24200` |
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
-| Bench runs passing (top) | 12 of 12 | 12 of 12 | same run; 12 of 12 again with the bench of 6af4754 |
+| Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
 | Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
-| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `release_c1b887f` |
-| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `release_c1b887f`; the same at 6af4754 |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `release_c1b887f`, and the same at 6af4754 (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% (90% and 85% with the bench of c1b887f) | `--only bench,coverage,mutants` at 6af4754 (survivors 5 and 105 have no effect at the ports) |
-| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `release_c1b887f` |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `release_c1b887f` |
+| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `signoff_0e24200` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `signoff_0e24200` |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `signoff_0e24200` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff_0e24200` (survivors 5 and 105 have no effect at the ports) |
+| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `signoff_0e24200` |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `signoff_0e24200` |
 | Bank hold slack, FF | at least 0 | +4.9 ps | same run |
 | Bank utilization | 62% | 62.2% | same run |
 | Bank die area | at most 16,900 um2 | 16,796 um2 | same run, goals check |
@@ -56,34 +59,35 @@ items of `make signoff`.
 | Top cells at synthesis | planned 78,200 | 78,395 | same run, size check |
 | Top die area | at most 240,000 um2 | 232,076 um2 | same run, goals check |
 | Top routing | no marker, no open or short | passes | same run |
-| Top setup slack, SS | at least 0 | **-83.1 ps** (1,612 of 51,395 endpoints, 45.7 ns in all), -8.7 ps at TT | same run |
-| Top hold slack | at least 0 | +5.3 ps at FF | same run |
-| Top slew limit, SS | 320 ps | **32 pins over**, worst 607 ps | same run |
+| Top setup slack, SS | at least 0 | **-72.0 ps** (1,538 of 51,395 endpoints, 28.8 ns in all), **-14.4 ps** at TT | same run |
+| Top hold slack | at least 0 | +4.4 ps at FF | same run |
+| Top slew, load and fanout limits, every corner and mode | within limits | every item passes (the check failed on its stale pending row; `--only electrical` at 601f8b0 passed) | same run |
 | Top port buffers | a buffer at each switching port | every port | same run |
 | Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
-| Top power, workload at TT | none | 474.1 mW, each bank at the 47.22 mW of its own run | same run |
+| Top power, workload at TT | none | 472.6 mW, each bank at the 47.22 mW of its own run | same run |
 | Top equivalence and RTL match (sign-off, scan held off) | pass | pass | same run |
 | Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.79% VDD, 1.50% VSS | same run |
 | Summed IR drop at the banks' pins, both levels | at most 3% | 2.23% VDD, 1.93% VSS | same run, `ir_sum` item |
-| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 19.7 ps at SS | same run, clocks check |
-| Clock slew at the register pins, TT | at most 60 ps | 43.9 ps | same check |
-| Top mean clock arrival, SS / TT / FF | 440 ps at SS (latency budget) | **533.7** / 435.7 / 383.6 ps | same check |
-| Every register of both levels from the mean, SS / FF | within 37 ps | **21.2 below to 88.9 above** / 19.3 below to 68.0 above (means 516.4 and 373.9 ps) | same run, `clock_levels` item |
-| SLVT share | at most 35% | bank 4.6%, top 22.9% | same run, `slvt_share` item |
-| Flat timing across both levels | closes in every mode | **func setup -68.9 ps at SS, hold -5.0 ps at FF**; out of the banks -4.8 ps; shift setup passes | same run, `flat_timing` item |
+| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 24.5 ps at SS | same run, clocks check |
+| Clock slew at the register pins, TT | at most 60 ps | 43.0 ps | same check |
+| Top mean clock arrival, SS / TT / FF | 440 ps at SS (latency budget) | **491.1** / 405.3 / 359.6 ps | same check |
+| Every register of both levels from the mean, SS / FF | within 37 ps | **19.1 below to 74.6 above** / 18.1 below to 55.2 above (means 476.5 and 349.7 ps) | same run, `clock_levels` item |
+| SLVT share | at most 35% | bank 4.6%, top 20.7% | same run, `slvt_share` item |
+| Flat timing across both levels | closes in every mode | **func setup -57.2 ps at SS, hold -5.4 ps at FF**; out of the banks **-26.2 ps**; shift setup passes | same run, `flat_timing` item |
 | Scan shift through every chain, routed netlists | passes | 37 chains at two levels, 2,368 bits, all pass | same run, `scan_shift` item |
 | No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | same run, `unknown_start` item |
-| Bank routed netlist equal to RTL | proved | proved in 6 s | same run; CI |
-| Top routed netlist equal to RTL | proved | proved in 13 s | same run; CI |
-| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` on the release layouts |
+| Bank routed netlist equal to RTL | proved | proved in 5 s | same run; CI |
+| Top routed netlist equal to RTL | proved | proved in 11 s | same run; CI |
+| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` on the layouts of 0e24200 |
 | CI on a clean checkout | about 30 minutes | 1,769 s | CI service at 8869d9a |
 
 Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
 timing view (derated 10%) or on the specification's SRAM power figures. Run
 records are under `runs/`: `runs.csv` has a row for each run that decided
-something, `signoff_levels.rst` the whole runs and the release run,
-`top_slew_wires.rst` the slew work of this release, `clock_latency.rst` the
-clock trees and the SM port paths, and `mutant_survivors.rst` the mutants.
+something, `signoff_levels.rst` the whole runs, `top_clock_gates.rst` and
+`top_routed_rounds.rst` the work since release 1.0, `top_slew_wires.rst` the
+slew work of that release, `clock_latency.rst` the clock trees and the SM port
+paths, and `mutant_survivors.rst` the mutants.
 
 ## RTL freeze
 
@@ -104,30 +108,25 @@ last, with the priority moving only when a choice is popped (M0 to M2,
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Top setup misses by 83.1 ps at SS (1,612 endpoints). The worst path runs
-  from `sm_rsp_ready` through two hold cells on the ready trunk (57 ps),
-  which `u_merge.output_response_q[24]` needs because its clock arrives
-  61.5 ps after the reference register at FF (one of them from the routed
-  repair round's new 10 ps hold margin); the derates between the
-  reference register and the capturing one take another 70 ps. The
-  coalescer's stage 1 and the SM request inputs follow; the request
-  registers sit early at SS and late at FF, so their hold padding costs
-  setup.
-- 32 pins break the 320 ps slew limit at SS: nets from the spine beside the
-  first bank pair into the south band's top row, which setup repair left
-  unbuffered after placement had cut them at 70 um, and the scan enable to
-  the coalescer's stage clock gates, which setup repair moved 190 um after
-  the tree. Three other repairs were tried and not kept
-  (`runs/top_slew_wires.rst`).
-- The top's clock arrives at 533.7 ps at SS against the latency budget of
-  440 ps, and the registers of both levels lie up to 88.9 ps above their
-  mean (the request skid register), against 37 ps.
-- Flat timing misses as the top does (-68.9 ps), and flat hold by 5.0 ps at
-  FF on a short branch of the ready path.
-- The top's record check failed in the release run because the recorded
-  figures were those of the run before. Sign-off has since recorded the
-  release layout's slack figures, and `make signoff` now records its runs'
-  figures.
+- Top setup misses by 72.0 ps at SS (1,538 endpoints, 28.8 ns in all) and
+  by 14.4 ps at TT (3 endpoints). The worst paths run from `sm_rsp_ready`
+  into the SM output register and its ready toggles: the derates between the
+  reference register (at the mean arrival of 491 ps) and the capturing one
+  take about 50 ps of the 260 ps, the capturing registers sit up to 28 ps
+  before the reference, and the ready tree and the output multiplexer take
+  about 210 ps. The SM request inputs follow (-39.2 ps, 1,151 endpoints),
+  where sign-off reads setup up to 34 ps worse than the flow's own
+  extraction, then the bank responses into the merge's grant registers
+  (-28.6 ps). No hold cell sits on the ready tree's worst path any more.
+- The top's clock arrives at 491.1 ps at SS against the latency budget of
+  440 ps, and the registers of both levels lie up to 74.6 ps above their
+  mean (merge queues 0 and 6 and the coalescer's stage 2), against 37 ps.
+- Flat timing misses as the top does (-57.2 ps); out of the banks into the
+  merge's grant registers -26.2 ps, and flat hold by 5.4 ps at FF on an SM
+  request input, because the flat mean that the port budgets count from lies
+  below the top's own.
+- The top's electrical check failed in the run only on its pending row,
+  which is now removed.
 - Two mutants of the top's draw and three of the bank's survive; each is
   argued to have no effect at the ports, without a proof.
 
