@@ -111,3 +111,4 @@ signoff_48a863f,both,signoff,-,-,-,-,-,-,make signoff at 48a863f: bank SIGNOFF P
 signoff_0e24200,both,signoff,-72.0,-28760,4.4,0,0,19725,make signoff at 0e24200 (11593 s): bank SIGNOFF PASS 28; top SIGNOFF FAIL 27 pass (slack -72.0 ps SS and -14.4 ps TT open; electrical failed only on its stale pending row); flat -57.2/-5.4 ps; clock spread +74.6 ps; 11 of 14 items pass
 electrical_601f8b0,tarpon_tlb,signoff,-,-,-,-,-,-,--only electrical at 601f8b0 (the layout of 0e24200 with the electrical pending row removed): 13 of 13 items pass
 views_0e24200,both,views,-,-,-,-,-,-,make views on the layouts of 0e24200: 38 checks pass
+ci_bee4c75,both,ci,-,-,-,-,-,-,make ci in a clean clone of bee4c75 with an empty build folder: 15 of 15 steps pass in 1481 s

@@ -79,7 +79,7 @@ project's own items of `make signoff`.
 | Bank routed netlist equal to RTL | proved | proved in 5 s | same run; CI |
 | Top routed netlist equal to RTL | proved | proved in 11 s | same run; CI |
 | Hand-off views checked against the layouts | pass | 38 of 38 | `make views` on the layouts of 0e24200 |
-| CI on a clean checkout | about 30 minutes | 1,769 s | CI service at 8869d9a |
+| CI on a clean checkout | about 30 minutes | 1,481 s, 15 of 15 steps pass | `make ci` in a clean clone of bee4c75 with an empty build folder |
 
 Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
 timing view (derated 10%) or on the specification's SRAM power figures. Run
