@@ -85,7 +85,9 @@ Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
 timing view (derated 10%) or on the specification's SRAM power figures. Run
 records are under `runs/`: `runs.csv` has a row for each run that decided
 something, `signoff_levels.rst` the whole runs, `top_clock_gates.rst` and
-`top_routed_rounds.rst` the work since release 1.0, `top_slew_wires.rst` the
+`top_routed_rounds.rst` the work since release 1.0, `top_late_clusters.rst`
+the late clock clusters, the merge's long paths and two trials on them,
+`top_slew_wires.rst` the
 slew work of that release, `clock_latency.rst` the clock trees and the SM port
 paths, and `mutant_survivors.rst` the mutants.
 
@@ -118,9 +120,19 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   where sign-off reads setup up to 34 ps worse than the flow's own
   extraction, then the bank responses into the merge's grant registers
   (-28.6 ps). No hold cell sits on the ready tree's worst path any more.
+  Behind the ready paths, and hidden by the sign-off report's one path an
+  endpoint, the ready toggles beside the merge queues reach the SM output
+  register over 269 um and 11 gates (-52.2 ps at sign-off, -66.1 ps in the
+  flow), so a faster ready input alone would not close the top
+  (`runs/top_late_clusters.rst`).
 - The top's clock arrives at 491.1 ps at SS against the latency budget of
   440 ps, and the registers of both levels lie up to 74.6 ps above their
-  mean (merge queues 0 and 6 and the coalescer's stage 2), against 37 ps.
+  mean, against 37 ps: 64 registers of three merge queue entries and 357
+  of the coalescer's stage 2 (at most 4.5 ps over), all behind clock gates
+  whose registers the placer spreads over the spine, where a gate's first
+  net routes up to twice as slow as the tree builder priced it. Holding the
+  queue entries in a region and shortening the tree's wires were tried and
+  lost setup (`runs/top_late_clusters.rst`).
 - Flat timing misses as the top does (-57.2 ps); out of the banks into the
   merge's grant registers -26.2 ps, and flat hold by 5.4 ps at FF on an SM
   request input, because the flat mean that the port budgets count from lies
