@@ -112,6 +112,6 @@ signoff_0e24200,both,signoff,-72.0,-28760,4.4,0,0,19725,make signoff at 0e24200 
 electrical_601f8b0,tarpon_tlb,signoff,-,-,-,-,-,-,--only electrical at 601f8b0 (the layout of 0e24200 with the electrical pending row removed): 13 of 13 items pass
 views_0e24200,both,views,-,-,-,-,-,-,make views on the layouts of 0e24200: 38 checks pass
 ci_bee4c75,both,ci,-,-,-,-,-,-,make ci in a clean clone of bee4c75 with an empty build folder: 15 of 15 steps pass in 1481 s
-top_signoff_aim,tarpon_tlb,global_route,-1738.4,-1980999,-64.3,-,-,-,copy of 0e24200 from placement with the router's tool aiming its timing at sign-off by its own defaults (tools notes): after the tree -375.9 ps against -74.9; far from the sign-off command's reading; stopped; not taken
+top_router_aim,tarpon_tlb,global_route,-1738.4,-1980999,-64.3,-,-,-,copy of 0e24200 from placement with the router's tool aiming its timing at sign-off by its own defaults (tools notes): after the tree -375.9 ps against -74.9; far from the sign-off command's reading; stopped; not taken
 top_queue_region,tarpon_tlb,route,-122.6,-,-38.2,-,-,-,copy of 0e24200 from global placement with the merge queue entries in a region east of the spine in the south band (runs/top_late_clusters.rst): wire +12.6% and routed setup -122.6 against -54.8 ps; stopped after the first routed round; not taken
 top_clock_distance,tarpon_tlb,final,-83.2,-18365,1.8,-,-,-,copy of 0e24200 from the tree with at most 100 um between tree cells (runs/top_late_clusters.rst): 184 more tree buffers; top mean clock 505.9 against 461.6 ps and spread +84.9 against +79.7 ps at SS; not taken
