@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
 # Equivalence of a level's last netlist with its RTL. Usage: tools/equiv.sh LEVEL NETLIST SOURCES...
+# Two proofs, both of which must pass: the RTL against the synthesized netlist (1_synth.v beside
+# NETLIST), guided by the synthesis stages, and the synthesized netlist against NETLIST with the
+# registers paired one to one by name. The placement copies the clock gates of spread registers,
+# and the paired proof takes such copies; the RTL against the routed netlist in one step found
+# no relation for the registers behind the copies in 600 s.
 set -euo pipefail
 level=$1 netlist=$2
 shift 2
 stages=$(dirname "$netlist")/stages
+synthesized=$(dirname "$netlist")/1_synth.v
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # WORK FOLDER
@@ -18,7 +24,8 @@ mkdir -p "$work/in"
 # Taken first, so that a layout run that rewrites them meanwhile can't mix two builds.
 # The reference loses scan_out and the candidate holds scan_en at 0, since scan is not in the
 # RTL's function.
-python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+copy_netlist() {
+python3 - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 header_end = text.index(");")
@@ -30,6 +37,9 @@ body = re.sub(r"output (\[\d+:0\] )?scan_out;", lambda m: "wire " + (m.group(1) 
 body = re.sub(r"\.scan_in\(\{[^}]*\}\)", ".scan_in(4'b0000)", body)
 open(sys.argv[2], "w").write(header + body)
 PY
+}
+copy_netlist "$netlist" "$work/in/netlist.v"
+copy_netlist "$synthesized" "$work/in/synthesized.v"
 cp -r "$stages" "$work/in/stages"
 
 # LIBRARIES
@@ -61,7 +71,7 @@ for stage in "$work"/in/stages/*.v; do
   cat "$work/in/reference.v.boxes" >> "$stage"
 done
 
-# JOB
+# JOBS
 lib_list=$(printf "'%s', " "${libs[@]}")
 clocks="['clk']"
 reset=""
@@ -71,10 +81,11 @@ if [ "$level" = tarpon_tlb ]; then
   clocks="['clk', 'pclk']"
   reset=$'reset: {rst_n: 0, presetn: 0}\nreset_cycles: 8'
 fi
-cat > "$work/job.yaml" <<JOB
+# The RTL against the synthesized netlist, guided by the stages.
+cat > "$work/rtl.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+  - ['in/synthesized.v', 'in/reference.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
@@ -86,17 +97,40 @@ constants: {scan_en: 0}
 control_rule: off
 hints: ['in/stages']
 ${reset}
-report_json: report.json
+report_json: rtl.json
+threads: 4
+budget_wall_s: 600
+JOB
+# The synthesized netlist against the last one, register by register from the first tick. A
+# register behind a copy of its clock gate pairs with its twin; the copies are taken to power
+# up alike.
+cat > "$work/paired.yaml" <<JOB
+input_paths:
+  - ['in/synthesized.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${lib_list%, }]
+clock: $clocks
+constants: {scan_en: 0}
+control_rule: off
+cloned_gates: allow
+report_json: paired.json
 threads: 4
 budget_wall_s: 600
 JOB
 
-# PROOF
-# Exit 0 alone is a pass; an undecided run (2) fails like a difference (1).
+# PROOFS
+# Exit 0 alone is a pass; an undecided run (2) fails like a difference (1). The second proof
+# runs even when the first fails, so that both verdicts are seen.
 cd "$work"
 start=$(date +%s)
 status=0
-eqcheck --config job.yaml > equiv.log 2>&1 || status=$?
-grep -h "Found difference for\|Verdict:" equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || tail -5 equiv.log
+for job in rtl paired; do
+  job_status=0
+  eqcheck --config $job.yaml > $job.log 2>&1 || job_status=$?
+  echo "$level $job: $(grep -h "Found difference for\|Verdict:" $job.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' | cut -c1-300 || tail -1 $job.log)"
+  [ $job_status -eq 0 ] || { [ $status -ne 0 ] || status=$job_status; }
+done
 echo "$level equivalence exit $status after $(( $(date +%s) - start )) s"
 exit $status
