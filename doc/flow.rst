@@ -350,6 +350,19 @@ over 200 to 330 um of wire and came 30 to 75 ps after the mean arrival. With
 the gates moved the top's mean register arrival fell from 516 to 462 ps at SS
 (``runs/top_clock_gates.rst``).
 
+A gate whose registers still span more than 150 um (half-perimeter of their
+places) is then copied (``gate_split_span``): its registers are cut in two
+along their longer side where two means part them, again while a part spans
+more than the bound, and each part gets a copy of the gate at its centre,
+with the same clock, enable and scan enable (48 gates, 67 copies, named
+``..._copy1`` and on). A merge queue entry's 73 registers had spanned up to
+59 x 255 um, and the 280 um first net of its gate's tree, priced at 53 ps by
+the tree builder, took 104 ps routed, which left 64 registers up to 75 ps
+after the mean arrival at SS. With the copies the registers of both levels
+lie within 26.5 ps of the mean by the flow's own extraction, against 79.7 ps
+before (``runs/top_gate_copies.rst``). The equivalence proof takes the
+copies in its second step (``tools/equiv.sh``).
+
 Clock trees
 -----------
 

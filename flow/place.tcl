@@ -90,6 +90,93 @@ if {[info exists gate_distance]} {
   detailed_placement
 }
 
+# CLOCK GATES OF SPREAD REGISTERS
+# A gate whose registers span more than the level's bound (gate_split_span, half-perimeter
+# of their places) is copied. Its registers are cut in two along their longer side, where two
+# means along that side part them, and again while a part spans more than the bound; each
+# part gets a gate of its own, at its centre, with the same clock, enable and scan enable.
+# A copy is named after its gate with _copy and a number, and its output net likewise.
+proc register_span {iterms} {
+  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+  }
+  list [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+}
+proc split_registers {iterms bound} {
+  lassign [register_span $iterms] width height
+  if {$width + $height <= $bound || [llength $iterms] < 16} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
+  set keyed [lsort -integer -index 0 $keyed]
+  # Two means along the side, from its ends.
+  set low [lindex $keyed 0 0]
+  set high [lindex $keyed end 0]
+  for {set round 0} {$round < 20} {incr round} {
+    set cut [expr {($low + $high) / 2.0}]
+    set a {}; set b {}
+    foreach pair $keyed { if {[lindex $pair 0] <= $cut} { lappend a [lindex $pair 0] } else { lappend b [lindex $pair 0] } }
+    if {![llength $a] || ![llength $b]} break
+    set low [expr {[tcl::mathop::+ {*}$a] / double([llength $a])}]
+    set high [expr {[tcl::mathop::+ {*}$b] / double([llength $b])}]
+  }
+  set first {}; set second {}
+  foreach pair $keyed { if {[lindex $pair 0] <= $cut} { lappend first [lindex $pair 1] } else { lappend second [lindex $pair 1] } }
+  if {[llength $first] < 8 || [llength $second] < 8} {
+    set half [expr {[llength $keyed] / 2}]
+    set first [lmap pair [lrange $keyed 0 [expr {$half - 1}]] { lindex $pair 1 }]
+    set second [lmap pair [lrange $keyed $half end] { lindex $pair 1 }]
+  }
+  concat [split_registers $first $bound] [split_registers $second $bound]
+}
+proc centre_of {iterms} {
+  set sum_x 0; set sum_y 0
+  foreach iterm $iterms { lassign [[$iterm getInst] getLocation] x y; incr sum_x $x; incr sum_y $y }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+if {[info exists gate_split_span]} {
+  set block [ord::get_db_block]
+  set copies 0
+  set split_gates 0
+  set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+  foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    if {![llength $loads]} continue
+    set parts [split_registers $loads [ord::microns_to_dbu $gate_split_span]]
+    if {[llength $parts] < 2} continue
+    incr split_gates
+    $inst setLocation {*}[centre_of [lindex $parts 0]]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "GCLK" || [$iterm getNet] eq "NULL"} continue
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation {*}[centre_of $part]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "clock gates: $split_gates gates over $gate_split_span um split, $copies copies"
+  global_connect
+  detailed_placement
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
 set buffered_ports [ports_with_buffers]

@@ -114,6 +114,11 @@ set place_case_lifted {scan_en 0}
 # electrical repair: the merge queues' gates stood up to 114 um from their entries, and the
 # tree reached those over 300 um of wire from a buffer beside each gate.
 set gate_distance 20
+# A gate whose registers span more than this (um, half-perimeter) gets a copy for each part of
+# them. A merge queue entry's 73 registers spanned up to 59 x 255 um, and the first net of its
+# gate's tree, 280 um long, took 104 ps routed where the tree builder had priced 53 ps, which
+# put those registers 75 ps after the mean arrival at SS.
+set gate_split_span 150
 
 # SCAN CHAINS
 # Chains 0 to 31 on clk, chain k through chain k % 4 of bank k / 4; chain 32 on pclk.
