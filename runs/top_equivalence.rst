@@ -117,3 +117,47 @@ What is not checked
 - Glitches on clocks and resets, and the crossings between ``clk`` and
   ``pclk``. Registers are not paired one to one, and the proof starts after
   both resets.
+
+Two steps for copied clock gates (run top_equivalence_copies)
+--------------------------------------------------------------
+
+Once placement copies the clock gates of spread registers
+(``runs/top_gate_copies.rst``), the one-step proof of the RTL against the
+routed top ended undecided (exit 2) after 492 s, with 8,572 registers
+without partner; adding the checker's settings for copied gates and for
+gates read as enables did not decide it either. ``tools/equiv.sh`` now runs
+the two-step route that the first version left out, and both steps must
+exit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Top with gate copies
+     - Bank
+   * - RTL against ``1_synth.v``, stages as hints, registers free after
+       both resets
+     - equivalent
+     - equivalent
+   * - ``1_synth.v`` against ``9_final.v``, register by register, copies of
+       clock gates taken to power up alike
+     - equivalent (52,302 points compared)
+     - equivalent
+   * - Both, wall time of the target
+     - 17 s
+     - 9 s
+
+Fault injection, on a copy of the routed top with the gate copies:
+
+- ``_127934_``, the ``AND2x2_ASAP7_75t_L`` that drives the D pin of
+  ``u_coalescer.u_stage_0.q[24]``, made an ``OR2x2_ASAP7_75t_L``: the first step
+  passed (it does not read the routed netlist) and the second ended undecided
+  (exit 2), naming ``u_coalescer.u_stage_0.q[24]$_DFF_P_:data differs``; the
+  target failed.
+- ``_079034_``, an ``AND2x2_ASAP7_75t_L`` elsewhere, made an ``OR2x2``: the second
+  step ended undecided (exit 2) and the target failed.
+
+In both the verdict is exit 2 rather than 1: the checker stops pairing
+registers by name once a register's data differs. Either fails the target,
+since only exit 0 passes. What is not checked stays as above, except that
+the second step pairs registers one to one from the first tick.
