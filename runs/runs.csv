@@ -115,3 +115,7 @@ ci_bee4c75,both,ci,-,-,-,-,-,-,make ci in a clean clone of bee4c75 with an empty
 top_router_aim,tarpon_tlb,global_route,-1738.4,-1980999,-64.3,-,-,-,copy of 0e24200 from placement with the router's tool aiming its timing at sign-off by its own defaults (tools notes): after the tree -375.9 ps against -74.9; far from the sign-off command's reading; stopped; not taken
 top_queue_region,tarpon_tlb,route,-122.6,-,-38.2,-,-,-,copy of 0e24200 from global placement with the merge queue entries in a region east of the spine in the south band (runs/top_late_clusters.rst): wire +12.6% and routed setup -122.6 against -54.8 ps; stopped after the first routed round; not taken
 top_clock_distance,tarpon_tlb,final,-83.2,-18365,1.8,-,-,-,copy of 0e24200 from the tree with at most 100 um between tree cells (runs/top_late_clusters.rst): 184 more tree buffers; top mean clock 505.9 against 461.6 ps and spread +84.9 against +79.7 ps at SS; not taken
+top_close_reachable,tarpon_tlb,final,-71.7,-18355,0.6,-,-,-,copy of 0e24200 from placement with the router's tool closing the ends within reach past the worst (tools notes): merge paths met but the tree 34 ps later and the SM ports worse; not taken
+top_gate_copies,tarpon_tlb,final,-59.7,-9298,6.2,-,-,-,copy of the records commit after 0e24200 from placement with 48 clock gates of spread registers copied (67 copies): registers of both levels within 26.5 ps of the mean at SS and 15.9 ps at FF by the flow's extraction (runs/top_gate_copies.rst); taken at ba4e3dc
+top_gate_copies_close,tarpon_tlb,final,-53.8,-32240,3.9,-,-,-,top_gate_copies with the router's tool closing the ends within reach: SM request inputs -38.1 ps over 1142 ends and TNS -32.2 ns; not taken
+top_equivalence_copies,tarpon_tlb,equivalence,-,-,-,-,-,-,top_gate_copies netlist: the one-step proof undecided after 492 s; two steps (RTL to synthesis with stages then synthesis to routed register by register) equivalent in 17 s; bank in 9 s; a changed gate fails the second step
