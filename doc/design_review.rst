@@ -308,7 +308,7 @@ the run or check that covers it has passed.
        338 ps at FF).
      - ``runs/clock_latency.rst``, ``runs/top_clock_gates.rst``; ``make
        signoff``'s clock check
-     - open: the top's mean arrival is 491.1 ps at SS and 359.6 ps at FF (sign-off's clocks check at 0e24200) against the budget of 440 ps, and the request registers sit 9 ps late at SS and 7 ps late at FF
+     - open: the top's mean arrival is 484.6 ps at SS and 351.5 ps at FF (sign-off's clocks check at ba4e3dc) against the budget of 440 ps; the SM request inputs miss hold by 2.2 ps at FF on 56 endpoints
    * - C2
      - ``sm_rsp_ready`` selected 585 register inputs through seven cells
        (242 to 258 ps) and missed setup by up to 129 ps at SS.
@@ -316,8 +316,8 @@ the run or check that covers it has passed.
      - M0 to M2: ready reaches 300 register inputs and selects their next
        value last.
      - the flow's extraction on each layout; sign-off's slack check
-     - open: -100 ps at a22213d (-66 ps on an earlier layout of the same
-       RTL); the ready tree takes about 190 ps
+     - open: -100 ps at a22213d, -72.0 ps at 0e24200 and -49.7 ps at
+       ba4e3dc (sign-off, SS); the ready tree takes about 190 ps
    * - C3
      - The south band was overfilled in its west two thirds while its east
        third stayed empty, and 16 pins broke the 320 ps slew limit at the
@@ -329,8 +329,10 @@ the run or check that covers it has passed.
        Each routed repair round then buffers every net still over the
        limit halfway along its route (48a863f).
      - the flow's final limit report; sign-off's electrical check
-     - passed: no pin over any slew, load or fanout limit at any corner or mode in the run of make signoff at 0e24200, whose check failed only on its stale pending row (``--only electrical`` at 601f8b0: 13 of 13) (32 pins over the limit at SS in the release run at
-       c1b887f, 54 in ``top_whole3``; ``runs/top_slew_wires.rst``,
+     - passed: no pin over any slew, load or fanout limit at any corner or
+       mode in the run of make signoff at ba4e3dc (13 of 13), as at 0e24200
+       (32 pins over the limit at SS in the release run at c1b887f, 54 in
+       ``top_whole3``; ``runs/top_slew_wires.rst``,
        ``runs/top_routed_rounds.rst``)
    * - C4
      - Hold into and out of the spine's walk registers missed by up to
@@ -387,7 +389,7 @@ the run or check that covers it has passed.
        (-16.4 ps), and moving padding that eight ends or fewer need off the
        trunk found no such cell (``runs/top_routed_rounds.rst``).
      - sign-off's slack check
-     - open: no hold cell on the worst ready path at 0e24200; the ready paths still miss setup by 72.0 ps at SS, from the derates, a capturing register 28 ps before the reference and about 210 ps of tree and multiplexer
+     - open: no hold cell on the worst ready path; at ba4e3dc ``sm_rsp_ready`` misses setup by 49.7 ps into the ready toggles and 49.0 ps into the output register at SS, behind the toggles' own paths into that register (-54.5 ps)
    * - C9
      - The merge queues' and the request skid registers' clocks arrived 30 to
        75 ps after the mean at SS: each gate stood beside the logic of its
@@ -399,7 +401,34 @@ the run or check that covers it has passed.
        of its registers to that centre (175 gates): the top's mean arrival
        fell from 516 to 462 ps at SS (``runs/top_clock_gates.rst``).
      - ``make signoff``'s clock item; sign-off's clocks check
-     - open: the spread over both levels fell from -21.2/+88.9 to -19.1/+74.6 ps at SS and the top's mean from 533.7 to 491.1 ps (make signoff at 0e24200); 421 registers lie over 37 ps above the mean, most in the coalescer's stage 2
+     - passed with C10: the spread over both levels fell from -21.2/+88.9 to -19.1/+74.6 ps at SS (0e24200) and to -20.9/+28.0 ps with the gate copies (make signoff at ba4e3dc)
+   * - C10
+     - After C9, 421 registers still lay more than 37 ps after the mean at
+       SS (up to 74.6 ps), every one behind a clock gate whose registers the
+       placer spread along the spine: a merge queue entry's 73 registers over
+       up to 59 x 255 um, the coalescer's stage 2 over 181 x 278 um. The
+       first net of such a gate's tree, 280 um long, took 104 ps routed where
+       the tree builder had priced 53 ps.
+     - medium
+     - Placement copies each gate whose registers span more than 150 um,
+       one gate for each compact part at its centre, with the same clock,
+       enable and scan enable (48 gates, 67 copies; ba4e3dc). Holding the
+       queue entries in a region and at most 100 um between tree cells were
+       tried first and lost setup (``runs/top_late_clusters.rst``).
+     - ``make signoff``'s clock item; sign-off's clocks and slack checks
+     - passed: every register of both levels lies within 37 ps of the mean, 20.9 below to 28.0 above at SS and 18.5 below to 15.2 above at FF (make signoff at ba4e3dc); top setup went from -72.0 to -54.5 ps at SS and TT is met, hold from +4.4 to -2.2 ps at FF (56 SM request inputs)
+   * - C11
+     - With the gate copies the project's one-step equivalence proof of the
+       RTL against the routed top ended undecided after 492 s, 8,572
+       registers without partner.
+     - medium
+     - Two proofs, both required: the RTL against the synthesized netlist
+       with the stages, then the synthesized netlist against the routed one
+       register by register, taking copies of clock gates (``tools/equiv.sh``).
+     - ``make equivalence-LEVEL`` in CI; a copy of the routed top with one
+       AND2 before a stage-0 register made an OR2
+     - passed: both steps equivalent on the top (17 s) and the bank (9 s);
+       the changed copy failed the second step (``runs/top_equivalence.rst``)
 
 Drain-first invalidation
 ------------------------

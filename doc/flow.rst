@@ -412,13 +412,13 @@ at 45 ps had seven levels and 256 ps of insertion in the bank
      - 13.7 / 12.7 ps
      - 46.2 ps
    * - ``tarpon_tlb``
-     - 461.6 ps
-     - 331.7 ps
-     - 21.4 / 19.5 ps
-     - 215.9 ps, at a buffer inside a gated branch
+     - 463.7 ps
+     - 331.6 ps
+     - 12.9 / 10.7 ps
+     - 144.5 ps, worst pin of the clock network
 
 Both rows are the flow's final report with extracted parasitics, the bank at
-52adfeb and the top at 0e24200. The specification's limit on port registers
+52adfeb and the top at ba4e3dc. The specification's limit on port registers
 is 5% of the period or 30 ps.
 
 Routing
@@ -491,10 +491,10 @@ Routed results
      - ``tarpon_tlb``
    * - Setup WNS, SS, extracted
      - +8.1 ps (sign-off +6.3 ps)
-     - -66.1 ps, TNS -9.5 ns (sign-off -72.0 ps, TNS -28.8 ns)
+     - -59.7 ps, TNS -9.3 ns (sign-off -54.5 ps, TNS -5.7 ns)
    * - Hold WNS, FF, extracted
      - +3.5 ps (sign-off +4.9 ps)
-     - +3.0 ps (sign-off +4.4 ps)
+     - +6.2 ps (sign-off -2.2 ps)
    * - Router markers
      - 0
      - 0
@@ -503,14 +503,15 @@ Routed results
      - 0 (sign-off: every limit met)
    * - Sign-off
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF FAIL, 27 checks pass; slack open, electrical failed on its
-       stale pending row alone
+     - SIGNOFF OPEN, 28 checks pass; slack open
 
 The flow's figures are from its final report in the run of ``make signoff``
-at 0e24200 (the bank's layout is byte for byte that of 52adfeb); sign-off's
+at ba4e3dc (the bank's layout is byte for byte that of 52adfeb); sign-off's
 are from its own extraction in the same run (``runs/signoff_levels.rst``).
-Sign-off reads the SM request inputs up to 34 ps worse at SS than the flow's
-extraction (-39.2 against -5.1 ps), so the flow's slack overstates the top's. Paths through the SRAMs rest on
+Sign-off reads the top's worst setup 5 ps better than the flow's extraction
+but its hold 8 ps worse, on SM request inputs where its reference register
+is itself a request register; at 0e24200 it read those inputs' setup up to
+34 ps worse (-39.2 against -5.1 ps). Paths through the SRAMs rest on
 their typical-only view and are estimates. Every miss stands in
 ``signoff/pending``.
 

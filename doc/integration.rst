@@ -182,19 +182,19 @@ insertion delay, which the top's tree feeds early.
      - 120.6 ps
      - flow's final report (layout of 52adfeb, unchanged at c1b887f); TT from the flat clock check at a22213d
    * - ``tarpon_tlb``, its own registers
-     - 491.1 ps
-     - 405.3 ps
-     - 359.6 ps
-     - sign-off's clocks check in the run of ``make signoff`` at 0e24200
+     - 484.6 ps
+     - 397.8 ps
+     - 351.5 ps
+     - sign-off's clocks check in the run of ``make signoff`` at ba4e3dc
    * - every register of both levels, flat
-     - 476.5 ps
+     - 477.6 ps
      - not measured
-     - 349.7 ps
+     - 351.1 ps
      - ``make signoff``'s clock item in the same run
 
-At SS the flat registers lie 19.1 ps below to 74.6 ps above the mean (the
-latest are in merge queue 6), beyond the 37 ps that the specification
-allows; that item is open.
+At SS the flat registers lie 20.9 ps below to 28.0 ps above the mean, and at
+FF 18.5 ps below to 15.2 ps above, within the 37 ps that the specification
+allows.
 
 Pins
 ----

@@ -918,22 +918,26 @@ pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
      - Trunk and H (a22213d)
      - 48a863f, final
      - Gates moved (0e24200), final
+     - Gates copied (ba4e3dc), final
    * - ``clk`` pin to root
      - 90 ps
      - 200 ps
      - 173 ps
      - 159 ps
      - 165 ps
+     - 175 ps
    * - root to bank pins
      - 80 ps
      - 167 ps
      - 127 ps
      - 158 ps
      - 104 ps
+     - 105 ps
    * - bank insertion
      - 180 ps
      - 256 ps
      - 183 ps
+     - 176 ps
      - 176 ps
      - 176 ps
    * - mean at the top's registers, SS / FF
@@ -942,17 +946,21 @@ pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
      - 481 / 338 ps
      - 516 / 367 ps
      - 462 / 332 ps
+     - 464 / 332 ps
 
 The figures of 19811f7 and a22213d are the flow's own at the clock-tree
 stage for the parts and its final report for the means
-(``runs/clock_latency.rst``). Those of 48a863f and 0e24200 are the flow's
-final extraction, midway between early and late arrival, with the bank's
-insertion from flat timing (``runs/top_clock_gates.rst``). 150 um of wire
+(``runs/clock_latency.rst``). Those of 48a863f, 0e24200 and ba4e3dc are the
+flow's final extraction, midway between early and late arrival, with the
+bank's insertion from flat timing (``runs/top_clock_gates.rst``,
+``runs/top_gate_copies.rst``). 150 um of wire
 between repeaters costs 40 to 74 ps a stage at SS, and shorter steps did not
 lower the trunk. Moving the clock gates beside their registers shortened the
 gated branches, which had reached merge queue entries over 200 to 330 um of
 wire, and the tree to the bank pins came out 54 ps faster; the tree is still
-22 ps over the budget at SS and 22 ps at FF.
+22 ps over the budget at SS and 22 ps at FF. Copying the gates of spread
+registers (ba4e3dc) left the mean where it was but drew the late registers
+in: every register of both levels now lies within 37 ps of the common mean.
 
 Layers and power
 ----------------
@@ -1138,8 +1146,9 @@ Each result names its run and commit, and the figures are in the run table
 (``runs/runs.csv``, ``runs/signoff.csv``) and the records under ``runs/``.
 The release run is ``make signoff`` from a clean clone of c1b887f, which
 rebuilt both levels to GDS (the bank byte for byte as at 52adfeb). The run
-``signoff_0e24200`` is ``make signoff`` at 0e24200 in the same clone; its
-synthesis and the bank's layout are those of the release run, byte for byte.
+``signoff_0e24200`` is ``make signoff`` at 0e24200 in the same clone, and
+``signoff_ba4e3dc`` at ba4e3dc; their synthesis and the bank's layout are
+those of the release run, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -1161,25 +1170,25 @@ synthesis and the bank's layout are those of the release run, byte for byte.
      - +15.4 ps (run ``bank_place``, recorded at b03f9cb)
    * - placed WNS at SS, top
      - not negative
-     - -53.2 ps with ideal clocks (flow's placement stage at 0e24200)
+     - -35.0 ps with ideal clocks (flow's placement stage at ba4e3dc; -53.2 ps at 0e24200)
    * - SLVT share, each level
      - at most 35%
-     - bank 4.6%, top 20.7% (run ``signoff_0e24200``)
+     - bank 4.6%, top 21.1% (run ``signoff_ba4e3dc``)
    * - bank clock insertion delay
      - 180 ps at SS (latency budget)
-     - 182.7 ps at SS alone, 120.6 ps at FF; 175.9 to 176.3 ps in each copy at the top, flat (run ``signoff_0e24200``)
+     - 182.7 ps at SS alone, 120.6 ps at FF; 175.7 to 176.3 ps in each copy at the top, flat (run ``signoff_ba4e3dc``)
    * - top clock arrival at its registers
      - 440 ps at SS (latency budget)
-     - 491.1 ps at SS, 405.3 at TT, 359.6 at FF (run ``signoff_0e24200``, sign-off's clocks check)
+     - 484.6 ps at SS, 397.8 at TT, 351.5 at FF (run ``signoff_ba4e3dc``, sign-off's clocks check)
    * - port-register skew at SS
      - 5% of the period or 30 ps
-     - bank 13.9 ps, top 24.5 ps (run ``signoff_0e24200``, sign-off's clocks check)
+     - bank 13.9 ps, top 15.6 ps (run ``signoff_ba4e3dc``, sign-off's clocks check)
    * - static IR drop, bank plus top, each rail
      - 3%
-     - 2.23% VDD, 1.93% VSS (run ``signoff_0e24200``)
+     - 2.23% VDD, 1.93% VSS (run ``signoff_ba4e3dc``)
    * - hit latency, worst bank (``+test=latency``)
      - 10 planned, at most 11
-     - 10 (run ``signoff_0e24200``)
+     - 10 (run ``signoff_ba4e3dc``)
    * - hit lookups a cycle (``+test=workload``)
      - at least 3.4
-     - 3.983 (run ``signoff_0e24200``)
+     - 3.983 (run ``signoff_ba4e3dc``)

@@ -119,3 +119,8 @@ top_close_reachable,tarpon_tlb,final,-71.7,-18355,0.6,-,-,-,copy of 0e24200 from
 top_gate_copies,tarpon_tlb,final,-59.7,-9298,6.2,-,-,-,copy of the records commit after 0e24200 from placement with 48 clock gates of spread registers copied (67 copies): registers of both levels within 26.5 ps of the mean at SS and 15.9 ps at FF by the flow's extraction (runs/top_gate_copies.rst); taken at ba4e3dc
 top_gate_copies_close,tarpon_tlb,final,-53.8,-32240,3.9,-,-,-,top_gate_copies with the router's tool closing the ends within reach: SM request inputs -38.1 ps over 1142 ends and TNS -32.2 ns; not taken
 top_equivalence_copies,tarpon_tlb,equivalence,-,-,-,-,-,-,top_gate_copies netlist: the one-step proof undecided after 492 s; two steps (RTL to synthesis with stages then synthesis to routed register by register) equivalent in 17 s; bank in 9 s; a changed gate fails the second step
+top_gate_copies_slack,tarpon_tlb,signoff,-54.5,-5719,-2.2,-,-,-,signoff --only slack and electrical on the layout of top_gate_copies (= ba4e3dc): setup -54.5 ps SS (366 ends) and TT met; hold -2.2 ps FF (56 SM request ends); electrical 13 of 13
+top_port_hold,tarpon_tlb,signoff,-54.5,-12950,-1.1,-,-,-,top_gate_copies with the last round padding port-input ends under 8 ps of hold (600 pins); signoff --only slack: hold -1.1 ps (6 ends) but 910 setup ends; not taken
+ci_72aec39,both,ci,-,-,-,-,-,-,make ci CI_CORES=3 in a clean clone of 72aec39 with an empty build folder beside a sign-off run: 15 of 15 steps pass in 1607 s; both layouts byte for byte those of ba4e3dc
+views_72aec39,both,views,-,-,-,-,-,-,make views in that clone: 38 checks pass
+signoff_ba4e3dc,both,signoff,-54.5,-5719,-2.2,0,0,18962,make signoff at ba4e3dc (8748 s): bank SIGNOFF PASS 28; top SIGNOFF OPEN 28 pass (slack: setup -54.5 ps SS on 366 ends and hold -2.2 ps FF on 56 SM request inputs; TT met); flat -54.7/-3.2 ps; clock spread -20.9/+28.0 ps passes; 12 of 14 items pass

@@ -547,3 +547,66 @@ figures by path group::
    shift  FF        585.6     -5.4     3568.5       60.5     3530.6        9.4
 
 ``make views`` in the same clone passed its 38 checks.
+
+Both levels with the gate copies (signoff_ba4e3dc)
+--------------------------------------------------
+
+``make signoff`` at ba4e3dc (placement copies the clock gates of spread
+registers, ``runs/top_gate_copies.rst``; the equivalence items in two
+steps), in the clone of the release run, 8,748 s. The layouts item rebuilt
+the top from its global placement, byte for byte the layout of run
+``top_gate_copies`` and of the clean CI clone of 72aec39; the bank's layout
+is byte for byte that of 52adfeb::
+
+   PASS layouts: both levels built to GDS, ECO rounds included
+   PASS signoff_tlb_bank: SIGNOFF PASS tlb_bank: 28 passed
+   FAIL signoff_tarpon_tlb: SIGNOFF OPEN tarpon_tlb (not signed off): 28 passed; open: slack
+   FAIL flat_timing: worst setup -54.7 ps (func SS), worst hold -3.2 ps (func FF), 4 sessions
+   PASS ir_sum: bank + top per rail: VDD 0.440 + 1.789 = 2.229 %, VSS 0.431 + 1.501 = 1.933 % (limit 3 %)
+   PASS scan_shift: 37 chains at 2 levels, 2368 bits checked, 0 unknown, 0 wrong
+   PASS unknown_start: 4 of 4 runs pass (routed netlist and RTL of each level)
+   PASS layout_checks: 26 of 26 checks pass
+   PASS equivalence_tlb_bank: tlb_bank equivalence exit 0 after 5 s
+   PASS equivalence_tarpon_tlb: tarpon_tlb equivalence exit 0 after 11 s
+   PASS bank_utilization: 62.2% (target 62%, held to 60 to 64)
+   PASS slvt_share: tlb_bank 4.6%, tarpon_tlb 21.1% (limit 35%)
+   PASS channel_widths: 10 channels, widest 10.80 um, 0 cells in them, 0 failed (limit 12 um)
+   PASS clock_levels: SS insertion 477.6 ps, spread 48.9 ps (-20.9/+28.0 about the mean), banks 175.7 to 176.3 ps from their pins; FF insertion 351.1 ps, spread 33.7 ps (-18.5/+15.2 about the mean), banks 117.4 to 117.8 ps from their pins; limit 37.0 ps from the mean
+   signoff: 12 passed, 2 failed, 8748 s
+
+The bank's figures are those of the release run: setup +6.3 ps, hold
++4.9 ps, IR drop 0.44% and 0.43%, 47.22 mW.
+
+The top::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        33 of 36 items passed
+         fail setup/func/SS: -0.054496 ns (at least 0), u_merge.ready_toggle_q[3]$_DFF_P_/QN to u_merge.output_response_q[66]$_DFF_P_/D; 366 of 51462 endpoints miss, by 5.719 ns in all
+         fail hold/func/FF: -0.002174 ns (at least 0), sm_req_vpn[12] to u_request_input.request_vpn_q[12]$_DFF_P_/D; 56 of 51456 endpoints miss, by 0.02466 ns in all
+         fail hold/shift/FF: -0.002156 ns (at least 0), sm_req_vpn[12] to u_request_input.request_vpn_q[12]$_DFF_P_/D; 54 of 51454 endpoints miss, by 0.02435 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   SIGNOFF OPEN tarpon_tlb (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+TT is met (+12.6 ps setup, +9.5 ps hold). The clocks check read the top's
+mean arrival at 484.6 ps at SS, 397.8 at TT and 351.5 at FF, port registers
+15.6 ps from it, clock slew 41.9 ps at TT. Power 467.6 mW, IR drop 1.79%
+(VDD) and 1.50% (VSS), SLVT 21.1%, cells 78,395 at synthesis, cell area
+18,962 um2 (19,725 before), mutants 96.7% and 95%, coverage 99.80% and
+99.40%, gate-level runs 24 of 24.
+
+Against 0e24200: setup -72.0 to -54.5 ps at SS, 1,538 to 366 failing
+endpoints (28.8 to 5.7 ns in all), TT -14.4 ps to met; hold +4.4 to
+-2.2 ps at FF (56 SM request inputs); the clock spread over both levels
+-19.1/+74.6 to -20.9/+28.0 ps at SS and -18.1/+55.2 to -18.5/+15.2 ps at FF.
+The flat figures by path group::
+
+   mode   corner    setup     hold  into_bank  into_bank  from_bank  from_bank
+   func   SS        -54.7     12.1       50.6       96.7       22.6       40.6
+   func   FF         43.5     -3.2      318.8       42.9      278.3       18.0
+   shift  SS        505.2     12.1     3309.9       96.7     3281.9       40.6
+   shift  FF        596.3     -3.2     3578.1       42.9     3537.6       18.0
+
+The flat hold miss is the top's own, at ``sm_req_vpn[12]``. Out of the banks
+setup went from -26.2 to +22.6 ps.

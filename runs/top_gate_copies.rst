@@ -106,6 +106,32 @@ the SM request inputs at -38.1 ps over 1,142 ends, and a mean of 471.8 ps.
 Not taken: it moves the misses onto the SM ports, which sign-off reads
 worse than the flow.
 
+Sign-off's reading before the whole run
+---------------------------------------
+
+``signoff run --only slack,electrical`` on the layout of run
+``top_gate_copies`` (the layout that ba4e3dc builds, byte for byte): setup
+-54.5 ps at SS (366 of 51,462 endpoints, 5.7 ns in all; worst
+``u_merge.ready_toggle_q[3]`` into ``u_merge.output_response_q[66]``), TT met,
+hold -2.2 ps at FF (56 endpoints, SM request VPN inputs), and every slew,
+load and fanout item passed. By groups at SS: ready toggles into the output
+register -54.5 ps (31 ends), ``sm_rsp_ready`` into the toggles -49.7 ps and
+into the output register -49.0 ps (256 ends), ready seen -42.7 ps, the
+coalescer's stage 0 into stage 1 -30.3 ps, the output valid bits -24.9 ps,
+the SM request VPN inputs -24.8 ps (48 ends). On the hold misses sign-off's
+reference register is itself a request register
+(``u_request_input.request_vpn_q[565]``), 53 ps ahead of the capturing one at
+FF with the derates.
+
+Trial: hold margin for the port inputs in the last round (run top_port_hold)
+--------------------------------------------------------------------------
+
+The same layout with the last routed round padding every end that an input
+port starts and that the flow reads under 8 ps of hold (600 pins): sign-off
+read hold -1.1 ps at FF (6 ends) and setup -54.5 ps with 910 ends missing
+(12.95 ns). Not taken: the port paths lose setup faster than sign-off's hold
+reading gains.
+
 Decision
 --------
 

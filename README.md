@@ -12,43 +12,43 @@ invalidations over APB.
 ![Routed top, four bank pairs along the spine](doc/layout_top.png)
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
-times, layout of commit 0e24200.
+times, layout of commit ba4e3dc.
 
 **The design is not signed off.** Its latest sign-off is `make signoff` on
-commit 0e24200 (run `signoff_0e24200`, 3 hours 13 minutes), in a clone whose
-build folder held the stages of release 1.0: every stage whose inputs had
-changed was rebuilt, both levels to GDS, and the bank's layout came out byte
-for byte that of 52adfeb. Later commits change only the records, the
-documents and `signoff/pending`. The bank `tlb_bank` is signed off: SIGNOFF
-PASS with 28 checks. The top ends SIGNOFF FAIL with 27 checks passing: slack
-is open (setup -72.0 ps at SS), and electrical failed only on its pending
-row, since every slew, load and fanout item passed; with that row removed,
-`signoff run --only electrical` on the same layout passed (13 of 13). Of
-the project's own items, flat timing and the clock spread across both levels
-fail; the other nine pass. Release 1.0 (tag v1.0, layout of c1b887f, top
-setup -83.1 ps and 32 pins over the slew limit) is recorded in
+commit ba4e3dc (run `signoff_ba4e3dc`, 2 hours 26 minutes), in a clone whose
+build folder held the stages of 0e24200: every stage whose inputs had changed
+was rebuilt, the top from its global placement to GDS, and the bank's layout
+came out byte for byte that of 52adfeb. Later commits change only the
+records, the documents and `signoff/pending`. The bank `tlb_bank` is signed
+off: SIGNOFF PASS with 28 checks. The top ends SIGNOFF OPEN with 28 checks
+passing and one open, slack: setup -54.5 ps at SS (TT is met) and hold
+-2.2 ps at FF on 56 SM request inputs, both listed in `signoff/pending`. Of
+the project's own items, flat timing fails as the top does; the other ten
+pass, the clock spread across both levels among them since the placement
+copies the clock gates of spread registers. Release 1.0 (tag v1.0, layout of
+c1b887f, top setup -83.1 ps and 32 pins over the slew limit) is recorded in
 `runs/signoff_levels.rst`.
 
 ## Targets and results
 
-Figures come from the run `signoff_0e24200` unless another run is named:
+Figures come from the run `signoff_ba4e3dc` unless another run is named:
 the sign-off command (`signoff run`, whole or `--only` as named) or the
 project's own items of `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `signoff_0e24200` |
+| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `signoff_ba4e3dc` |
 | Hitting lookups a cycle, 4 banks | at least 2.6 | 3.327 | `make bench-four-banks` at f9d618d |
-| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `signoff_0e24200` |
+| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `signoff_ba4e3dc` |
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
 | Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
-| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `signoff_0e24200` |
-| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `signoff_0e24200` |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `signoff_0e24200` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff_0e24200` (survivors 5 and 105 have no effect at the ports) |
-| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `signoff_0e24200` |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `signoff_0e24200` |
+| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `signoff_ba4e3dc` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `signoff_ba4e3dc` |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `signoff_ba4e3dc` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff_ba4e3dc` (survivors 5 and 105 have no effect at the ports) |
+| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `signoff_ba4e3dc` |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `signoff_ba4e3dc` |
 | Bank hold slack, FF | at least 0 | +4.9 ps | same run |
 | Bank utilization | 62% | 62.2% | same run |
 | Bank die area | at most 16,900 um2 | 16,796 um2 | same run, goals check |
@@ -59,27 +59,27 @@ project's own items of `make signoff`.
 | Top cells at synthesis | planned 78,200 | 78,395 | same run, size check |
 | Top die area | at most 240,000 um2 | 232,076 um2 | same run, goals check |
 | Top routing | no marker, no open or short | passes | same run |
-| Top setup slack, SS | at least 0 | **-72.0 ps** (1,538 of 51,395 endpoints, 28.8 ns in all), **-14.4 ps** at TT | same run |
-| Top hold slack | at least 0 | +4.4 ps at FF | same run |
-| Top slew, load and fanout limits, every corner and mode | within limits | every item passes (the check failed on its stale pending row; `--only electrical` at 601f8b0 passed) | same run |
+| Top setup slack, SS | at least 0 | **-54.5 ps** (366 of 51,462 endpoints, 5.7 ns in all); +12.6 ps at TT | same run |
+| Top hold slack | at least 0 | **-2.2 ps** at FF (56 SM request inputs); +9.5 ps at TT | same run |
+| Top slew, load and fanout limits, every corner and mode | within limits | every item passes (13 of 13) | same run |
 | Top port buffers | a buffer at each switching port | every port | same run |
 | Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
-| Top power, workload at TT | none | 472.6 mW, each bank at the 47.22 mW of its own run | same run |
+| Top power, workload at TT | none | 467.6 mW, each bank at the 47.22 mW of its own run | same run |
 | Top equivalence and RTL match (sign-off, scan held off) | pass | pass | same run |
 | Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.79% VDD, 1.50% VSS | same run |
 | Summed IR drop at the banks' pins, both levels | at most 3% | 2.23% VDD, 1.93% VSS | same run, `ir_sum` item |
-| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 24.5 ps at SS | same run, clocks check |
-| Clock slew at the register pins, TT | at most 60 ps | 43.0 ps | same check |
-| Top mean clock arrival, SS / TT / FF | 440 ps at SS (latency budget) | **491.1** / 405.3 / 359.6 ps | same check |
-| Every register of both levels from the mean, SS / FF | within 37 ps | **19.1 below to 74.6 above** / 18.1 below to 55.2 above (means 476.5 and 349.7 ps) | same run, `clock_levels` item |
-| SLVT share | at most 35% | bank 4.6%, top 20.7% | same run, `slvt_share` item |
-| Flat timing across both levels | closes in every mode | **func setup -57.2 ps at SS, hold -5.4 ps at FF**; out of the banks **-26.2 ps**; shift setup passes | same run, `flat_timing` item |
+| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 15.6 ps | same run, clocks check |
+| Clock slew at the register pins, TT | at most 60 ps | 41.9 ps | same check |
+| Top mean clock arrival, SS / TT / FF | 440 ps at SS (latency budget) | **484.6** / 397.8 / 351.5 ps | same check |
+| Every register of both levels from the mean, SS / FF | within 37 ps | 20.9 below to 28.0 above / 18.5 below to 15.2 above (means 477.6 and 351.1 ps) | same run, `clock_levels` item |
+| SLVT share | at most 35% | bank 4.6%, top 21.1% | same run, `slvt_share` item |
+| Flat timing across both levels | closes in every mode | **func setup -54.7 ps at SS, hold -3.2 ps at FF**, both the top's own paths; out of the banks +22.6 ps; shift setup passes | same run, `flat_timing` item |
 | Scan shift through every chain, routed netlists | passes | 37 chains at two levels, 2,368 bits, all pass | same run, `scan_shift` item |
 | No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | same run, `unknown_start` item |
-| Bank routed netlist equal to RTL | proved | proved in 5 s | same run; CI |
-| Top routed netlist equal to RTL | proved | proved in 11 s | same run; CI |
-| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` on the layouts of 0e24200 |
-| CI on a clean checkout | about 30 minutes | 1,481 s, 15 of 15 steps pass | `make ci` in a clean clone of bee4c75 with an empty build folder |
+| Bank routed netlist equal to RTL | proved | proved in 5 s, RTL to synthesis and synthesis to routed | same run; CI |
+| Top routed netlist equal to RTL | proved | proved in 11 s, RTL to synthesis and synthesis to routed register by register | same run; CI |
+| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` in the clean clone of 72aec39 below, whose layouts are those of ba4e3dc byte for byte |
+| CI on a clean checkout | about 30 minutes | 1,607 s, 15 of 15 steps pass | `make ci CI_CORES=3` in a clean clone of 72aec39 with an empty build folder, beside a sign-off run on 4 cores |
 
 Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
 timing view (derated 10%) or on the specification's SRAM power figures. Run
@@ -87,6 +87,7 @@ records are under `runs/`: `runs.csv` has a row for each run that decided
 something, `signoff_levels.rst` the whole runs, `top_clock_gates.rst` and
 `top_routed_rounds.rst` the work since release 1.0, `top_late_clusters.rst`
 the late clock clusters, the merge's long paths and two trials on them,
+`top_gate_copies.rst` the copies of the clock gates that closed the spread,
 `top_slew_wires.rst` the
 slew work of that release, `clock_latency.rst` the clock trees and the SM port
 paths, and `mutant_survivors.rst` the mutants.
@@ -110,35 +111,27 @@ last, with the priority moving only when a choice is popped (M0 to M2,
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Top setup misses by 72.0 ps at SS (1,538 endpoints, 28.8 ns in all) and
-  by 14.4 ps at TT (3 endpoints). The worst paths run from `sm_rsp_ready`
-  into the SM output register and its ready toggles: the derates between the
-  reference register (at the mean arrival of 491 ps) and the capturing one
-  take about 50 ps of the 260 ps, the capturing registers sit up to 28 ps
-  before the reference, and the ready tree and the output multiplexer take
-  about 210 ps. The SM request inputs follow (-39.2 ps, 1,151 endpoints),
-  where sign-off reads setup up to 34 ps worse than the flow's own
-  extraction, then the bank responses into the merge's grant registers
-  (-28.6 ps). No hold cell sits on the ready tree's worst path any more.
-  Behind the ready paths, and hidden by the sign-off report's one path an
-  endpoint, the ready toggles beside the merge queues reach the SM output
-  register over 269 um and 11 gates (-52.2 ps at sign-off, -66.1 ps in the
-  flow), so a faster ready input alone would not close the top
-  (`runs/top_late_clusters.rst`).
-- The top's clock arrives at 491.1 ps at SS against the latency budget of
-  440 ps, and the registers of both levels lie up to 74.6 ps above their
-  mean, against 37 ps: 64 registers of three merge queue entries and 357
-  of the coalescer's stage 2 (at most 4.5 ps over), all behind clock gates
-  whose registers the placer spreads over the spine, where a gate's first
-  net routes up to twice as slow as the tree builder priced it. Holding the
-  queue entries in a region and shortening the tree's wires were tried and
-  lost setup (`runs/top_late_clusters.rst`).
-- Flat timing misses as the top does (-57.2 ps); out of the banks into the
-  merge's grant registers -26.2 ps, and flat hold by 5.4 ps at FF on an SM
-  request input, because the flat mean that the port budgets count from lies
-  below the top's own.
-- The top's electrical check failed in the run only on its pending row,
-  which is now removed.
+- Top setup misses by 54.5 ps at SS (366 endpoints, 5.7 ns in all); TT is
+  met. The worst paths are the merge's: the ready toggles and the ready-seen
+  bits beside the merge queues reach the SM output register over about
+  270 um and 11 gates (-54.5 and -42.7 ps), and `sm_rsp_ready` reaches the
+  toggles and the output register (-49.7 and -49.0 ps, 265 endpoints), where
+  the derates between the reference register at the mean arrival and the
+  capturing one take about 50 ps of the 260 ps that the port budget leaves.
+  The coalescer's stage 0 into stage 1 (-30.3 ps) and the SM request inputs
+  (-24.8 ps, 48 endpoints) follow. Holding the queue entries in a region
+  near the SM pins lost setup (`runs/top_late_clusters.rst`); what is left
+  is a response path whose output register does not wait in the same cycle
+  for a queue head 270 um away.
+- Top hold misses by 2.2 ps at FF on 56 SM request inputs, where sign-off's
+  reference register is a request register 53 ps ahead of the capturing one
+  with the derates; the flow reads +6.2 ps. A hold margin for the port
+  inputs in the last routed round brought it to -1.1 ps on 6 endpoints at
+  the cost of 910 setup endpoints (`runs/top_gate_copies.rst`).
+- The top's clock arrives at 484.6 ps at SS against the latency budget of
+  440 ps.
+- Flat timing misses as the top does: setup -54.7 ps at SS, hold -3.2 ps at
+  FF on an SM request input.
 - Two mutants of the top's draw and three of the bank's survive; each is
   argued to have no effect at the ports, without a proof.
 
