@@ -88,9 +88,8 @@ something, `signoff_levels.rst` the whole runs, `top_clock_gates.rst` and
 `top_routed_rounds.rst` the work since release 1.0, `top_late_clusters.rst`
 the late clock clusters, the merge's long paths and two trials on them,
 `top_gate_copies.rst` the copies of the clock gates that closed the spread,
-`top_slew_wires.rst` the
-slew work of that release, `clock_latency.rst` the clock trees and the SM port
-paths, and `mutant_survivors.rst` the mutants.
+`top_slew_wires.rst` the slew work of that release, `clock_latency.rst` the
+clock trees and the SM port paths, and `mutant_survivors.rst` the mutants.
 
 ## RTL freeze
 
