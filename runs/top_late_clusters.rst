@@ -165,6 +165,6 @@ spine, and the worst setup paths of the top are the merge's long way from
 queue heads beside their banks to the SM output register at the south
 edge, which placement alone does not shorten without pushing the coalescer
 out of the band. Left for a later change: a clock gate for each part of a
-spread entry (a copy of the gate beside each group of its registers), and a
-response path whose SM output register does not wait for a queue's head in
-the same cycle.
+spread entry (a copy of the gate beside each group of its registers; taken
+at ba4e3dc, ``runs/top_gate_copies.rst``), and a response path whose SM
+output register does not wait for a queue's head in the same cycle.
