@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of two versions of the response merge. Usage: tools/equiv_merge.sh FIRST.sv SECOND.sv
+# The two files hold one module of the merge, tarpon_merge or one of its parts, and the rest
+# comes from rtl/.
 set -euo pipefail
 first=$1 second=$2
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -15,7 +17,12 @@ mkdir -p "$work/in"
 # INPUTS
 cp "$first" "$work/in/first.sv"
 cp "$second" "$work/in/second.sv"
-sources=(rtl/tarpon_pkg.sv rtl/lib/tarpon_clock_gate.sv rtl/top/tarpon_gated_register.sv rtl/top/tarpon_merge_select.sv rtl/top/tarpon_merge_queue.sv)
+module=$(sed -n 's/^module \([a-z_]*\).*/\1/p' "$first" | head -1)
+[ -n "$module" ] && [ -f "rtl/top/$module.sv" ] || { echo "no merge module in $first"; exit 1; }
+sources=()
+for file in rtl/tarpon_pkg.sv rtl/lib/tarpon_clock_gate.sv rtl/top/tarpon_gated_register.sv rtl/top/tarpon_merge_select.sv rtl/top/tarpon_merge_queue.sv rtl/top/tarpon_merge.sv; do
+  [ "$file" = "rtl/top/$module.sv" ] || sources+=("$file")
+done
 for group in SEQ INVBUF SIMPLE; do
   file=$(ls "$lib_dir"/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib* | head -1)
   case $file in
