@@ -6,7 +6,7 @@ finding below comes with a failing case worked through the plan. Findings R1
 to R12 are from that review. The changes that followed (queue depth, fill
 flow control, invalidation, walk order and the latency count) were reviewed
 the same way and gave cases S1 to S6. The changes after the RTL freeze were
-reviewed the same way: the SM response path (M0 to M2) and the reset of the
+reviewed the same way: the SM response path (M0 to M3) and the reset of the
 APB crossing (A1). The closure of the top's timing gave findings C1 to C9,
 each worked from the reports of a routed layout or a sign-off run.
 
@@ -282,6 +282,31 @@ the run or check that covers it has passed.
      - passed: equivalent both ways in about 1 s each, and not equivalent at
        ``output_valid_q`` on a copy whose stay value lacks the reset;
        bench 3.983 lookups a cycle, latency 10 and 14 cycles
+   * - M3
+     - On the routed top of ba4e3dc the worst setup path ran from a merge
+       queue's ready toggle through the record of the last edge, the
+       selected read pointer and its decode, and the read of the queue
+       entry, to the choice and the SM output register: 11 gates and about
+       270 um, -54.5 ps at SS. The read of the entry waited for the record
+       of the edge, though both pointers that it selects between are
+       registers.
+     - medium
+     - Each merge queue reads its entries at both registered pointers, the
+       one for an edge that took the output register and the one for an
+       edge that did not, and the record of the edge picks one read after
+       them. The two reads are kept nets, so that synthesis does not share
+       them back into one read at a selected pointer. The function is
+       unchanged. With an unknown record the head is unknown wherever the
+       two reads differ, as it was with an unknown pointer.
+     - equivalence of the merge before and after the change
+       (``tools/equiv_merge.sh`` on the queue), each version as golden once;
+       bench, coverage and mutants on the change
+     - passed: equivalent both ways in about 1 s each, and not equivalent
+       on a copy with the two reads swapped; bench 16 of 16 (3.983 lookups
+       a cycle, latency 10 and 14 cycles), coverage 99.80% of lines and
+       99.41% of branches, mutants 96.7% and 95% with the survivors 5 and
+       105 as before; the toggle paths no longer lead the top's setup
+       (``runs/top_trunk_heads.rst``)
    * - A1
      - From an arbitrary start state, as after a scan shift, the APB half of
        the crossing can hold its request high in IDLE or RETURN. A core reset

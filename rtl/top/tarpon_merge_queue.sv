@@ -46,6 +46,8 @@ module tarpon_merge_queue
   logic                                     fifo_empty;
   logic                                     return_clk;
   logic [MERGE_DEPTH-1:0]                   entry_write;
+  (* keep *) logic [RESPONSE_BITS-1:0]      entry_taken;    // entry at the read pointer if the last edge took the output
+  (* keep *) logic [RESPONSE_BITS-1:0]      entry_held;     // and if it did not
 
   // RETURN REGISTER
   tarpon_clock_gate u_return_gate (
@@ -140,12 +142,17 @@ module tarpon_merge_queue
   end
 
   // The head data select drives every bit of the response, so it has flags of its own and
-  // its load stays off the choice of the next cycle.
+  // its load stays off the choice of the next cycle. The entry is read at both registered
+  // pointers, and the record of the edge picks one after the read, so that it passes one
+  // multiplexer rather than the pointer's decode and the read. The two reads are kept as
+  // nets, so that synthesis does not share them back into one read at a selected pointer.
   assign fifo_empty = popped ? empty_popped_q : empty_kept_q;
   assign head_next_popped = fill_popped_next[1] | rs_valid;
   assign head_next_kept = fill_kept_next[1] | rs_valid;
   assign head_valid = fill[1] | return_valid_q;
-  assign head_response = fifo_empty ? return_response_q : entry_q[read_pointer[INDEX_BITS-1:0]];
+  assign entry_taken = entry_q[read_taken_q[INDEX_BITS-1:0]];
+  assign entry_held = entry_q[read_held_q[INDEX_BITS-1:0]];
+  assign head_response = fifo_empty ? return_response_q : ready_seen ? entry_taken : entry_held;
   assign empty = ~fill[1] & ~return_valid_q;
 
   // CHECKS
