@@ -17,9 +17,10 @@ proc worst {side} {
 puts [format "routed: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 
 # ROUND SETTINGS
-# A level may name a buffer for long routed nets over the slew limit (eco_slew_buffer) and a
-# smaller hold margin for the first round (eco_first_margin).
-foreach {name value} {eco_slew_buffer {} eco_first_margin {}} {
+# A level may name a buffer for long routed nets over the slew limit (eco_slew_buffer), a
+# smaller hold margin for the first round (eco_first_margin), and a hold margin that the last
+# round keeps where setup leaves room (eco_last_margin).
+foreach {name value} {eco_slew_buffer {} eco_first_margin {} eco_last_margin {}} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -32,9 +33,12 @@ if {$from_stage eq "8_route" && $eco_first_margin ne ""} {
   set eco_hold_margin $eco_first_margin
 }
 
-# The last round (ROUND=last) mends only ends that miss hold, with fast buffers in front of their
-# own pins even where that costs setup, and slew. The second round's routing moves clock wires
-# of its neighbours: on one run the SM request registers' clock came 9 ps later at FF.
+# The last round (ROUND=last) mends ends that miss hold, with fast buffers in front of their
+# own pins even where that costs setup, and slew, and repairs no setup. The second round's
+# routing moves clock wires of its neighbours: on one run the SM request registers' clock came
+# 9 ps later at FF. It also moves the reference register of the port budgets, so the last round
+# takes out padding that hold no longer needs as well: on one run SM request inputs that
+# missed setup by 43 ps at SS kept 38 ps of hold slack at FF on the second round's wires.
 set last_round [expr {[info exists ::env(ROUND)] && $::env(ROUND) eq "last"}]
 if {$last_round} {
   set eco_hold_margin 0
@@ -53,11 +57,12 @@ if {$setup < -$eco_reach} {
 }
 set slow_pins [slow_load_pins $place_case_lifted]
 puts "routed: [llength $slow_pins] pins over the slew limit"
-set repaired [expr {($setup < 0 && !$last_round) || $hold < $eco_hold_margin || ($eco_slew_buffer ne "" && [llength $slow_pins])}]
+set pad_last [expr {$last_round && $eco_last_margin ne "" && $hold < $eco_last_margin + 3}]
+set repaired [expr {$setup < 0 || $hold < $eco_hold_margin || $pad_last || ($eco_slew_buffer ne "" && [llength $slow_pins])}]
 if {$repaired} {
   remove_fillers
   global_route -start_incremental
-  if {$setup < 0 && !$last_round} {
+  if {$setup < 0} {
     release_hold $release_margin
   }
   # New cells have no parasitics until the next extraction, so hold is repaired only to the
@@ -68,6 +73,9 @@ if {$repaired} {
   } elseif {$hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
     pad_hold $eco_hold_margin [expr {2 * $hold_fix_setup_reserve}] $hold_fix_buffer {}
+  }
+  if {$pad_last} {
+    pad_hold $eco_last_margin $hold_fix_setup_reserve $hold_fix_buffer {}
   }
   if {$repair_setup && !$last_round} {
     repair_timing -setup -setup_margin $eco_setup_margin

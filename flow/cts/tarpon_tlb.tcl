@@ -60,6 +60,7 @@ for {set step 1} {$step <= $steps} {incr step} {
 }
 set root_net $driven
 set trunk_nets [lrange $trunk_nets 0 end-1]
+set spine_trunk_nets $trunk_nets
 
 # H TO THE BANK PINS
 foreach side {south north} first {0 2} {
@@ -82,9 +83,15 @@ set_dont_touch [lmap buffer $trunk_cells { get_cells [$buffer getName] }]
 set_dont_touch [lmap net $trunk_nets { get_nets [$net getName] }]
 
 # TRUNK WIRES
+# The router keeps a wide rule on M6 and M7 only at a width of the layers' table, so the trunk
+# from the pin to the root is 0.16 um wide, which takes its wire resistance to a fifth. The H
+# keeps the narrow wire that the tree builder's estimate assumes, since it balances the
+# registers against the bank pins behind it.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk_wide -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set rule [expr {$net in $spine_trunk_nets ? "clock_trunk_wide" : "clock_trunk"}]
+  assign_ndr -ndr $rule -net [$net getName]
   set_net_routing -layers M6-M7 [get_nets [$net getName]]
 }
 

@@ -156,6 +156,11 @@ set route_congestion -allow_congestion
 # to 27 ps of hold slack at FF and missed setup at SS by 36 ps. An end that misses setup as
 # well gets no padding from them; the last round pads what still misses.
 set eco_hold_margin 12
+# Sign-off read the SM request inputs' hold 5 to 10 ps below the flow's extraction at FF, in
+# part because its extraction takes the trunk's wide wire at the default width, which makes the
+# clock later and its derate larger. The last round pads such ends to 10 ps where setup has room
+# for a fast buffer; at 8 ps the final extraction read +6.8 ps and sign-off +0.01 ps.
+set eco_last_margin 10
 set release_margin 12
 set eco_first_margin 8
 # Nets from the spine beside the first pair into the south band's top row, and the scan enable
