@@ -7,7 +7,7 @@ to R12 are from that review. The changes that followed (queue depth, fill
 flow control, invalidation, walk order and the latency count) were reviewed
 the same way and gave cases S1 to S6. The changes after the RTL freeze were
 reviewed the same way: the SM response path (M0 to M3) and the reset of the
-APB crossing (A1). The closure of the top's timing gave findings C1 to C9,
+APB crossing (A1). The closure of the top's timing gave findings C1 to C13,
 each worked from the reports of a routed layout or a sign-off run.
 
 The fixes are in *Tarpon-TLB specification* and *Tarpon-TLB interface*. Bench
@@ -454,6 +454,37 @@ the run or check that covers it has passed.
        AND2 before a stage-0 register made an OR2
      - passed: both steps equivalent on the top (17 s) and the bank (9 s);
        the changed copy failed the second step (``runs/top_equivalence.rst``)
+   * - C12
+     - The clock trunk from the ``clk`` pin to the root had a rule of twice
+       the width on M6 and M7, but 0.064 um is not in the layers' table of
+       widths, and the router wrote the whole trunk as taper at the default
+       width. The pin buffer's 150 um net had 2,648 ohm, and the stage after
+       it took 96.7 ps at SS in sign-off.
+     - medium
+     - The pin buffer's and the first repeater's nets take a rule of
+       0.16 um, a width of the table; the H keeps the narrow wire that the
+       tree builder assumes. Sign-off's extraction reads the wide wire at
+       the default width's resistance, so it credits about three quarters
+       of the gain (``runs/top_trunk_heads.rst``).
+     - sign-off's slack and clocks checks; the GDS shape's width
+     - passed: 691 ohm by the router's extraction and 0.16 um in the GDS;
+       the root's arrival fell from 201.2 to 170.4 ps at SS and from 138.2
+       to 113.8 ps at FF in sign-off's reports (run ``top_last_margin``)
+   * - C13
+     - With the trunk and M3, ``sm_req_vpn[329]`` missed setup by 43.0 ps at
+       SS through five padding buffers while its hold slack at FF was
+       +37.9 ps: the second routed round's wires moved the reference
+       register of the port budgets after its padding was set, and the last
+       round only padded ends that missed hold. Sign-off then read the SM
+       request inputs' hold 5 to 10 ps below the flow, and one end missed
+       by 1.3 ps.
+     - medium
+     - The last round also takes out padding that ends which miss setup no
+       longer need, keeping 12 ps of hold at FF, and pads ends to 10 ps of
+       hold where setup has room for a fast buffer.
+     - sign-off's slack check
+     - passed at a margin of 8 ps: setup TNS 6.90 to 6.13 ns, hold -1.3 to
+       +0.01 ps at FF (run ``top_last_margin``)
 
 Drain-first invalidation
 ------------------------

@@ -390,8 +390,12 @@ at 45 ps had seven levels and 256 ps of insertion in the bank
   BUFx24 repeaters every 150 um up the spine to ``clock_root``, level with
   the centre of the eight bank clock pins (301 um up). A fixed H of two
   branch buffers and four pair buffers feeds the bank pins from the root.
-  Trunk and H run on M6 and M7 at twice the width and spacing and are held
-  by dont_touch. The tree builder builds the registers' tree from the root and
+  Trunk and H run on M6 and M7 and are held by dont_touch. The trunk is
+  0.16 um wide with 0.072 um spacing, because the router keeps a wide rule
+  only at a width of the layers' table and wrote the earlier rule of twice
+  the width as taper. The H keeps the default width that the tree
+  builder's estimate assumes, since the registers are balanced against the
+  bank pins behind it. The tree builder builds the registers' tree from the root and
   balances it against the bank pins behind the H by the insertion delay of
   the bank's timing view. On the global routes every clock net of the top is
   bounded to 1.25 times its pins' span, so that the router takes the clock
@@ -527,8 +531,12 @@ wires, because the second round's own estimate reads hold up to 12 ps above
 the final extraction; with 10 ps in both rounds the SM request inputs kept up
 to 27 ps of hold slack at FF. The second round's routing can move its
 neighbours' clock wires (once the request registers' clock came 9 ps later at
-FF), so a last round gives each end that still misses hold fast buffers in
-front of its own pin, even where that costs setup. Each round at the top
+FF) and the reference register of the port budgets, so a last round gives
+each end that still misses hold fast buffers in front of its own pin, even
+where that costs setup. The last round also takes out padding that ends
+which miss setup no longer need, keeping 12 ps, and pads ends to 10 ps of
+hold where setup has room for a fast buffer, because sign-off read the SM
+request inputs' hold 5 to 10 ps below the flow (``runs/top_trunk_heads.rst``). Each round at the top
 also puts one BUFx6f halfway along every net that still breaks the slew
 limit, scan enable free, on the leg of its route that runs clear of the
 banks, driving its slow loads (``runs/top_routed_rounds.rst``): these nets

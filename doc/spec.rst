@@ -871,7 +871,7 @@ Clock tree
 
 ``clk`` enters at the south edge, at the east end of the request pins near
 the spine's middle. A buffer at the pin and BUFx24 SLVT repeaters every
-150 um carry it up the spine on M6 and M7, at twice the width and spacing,
+150 um carry it up the spine on M6 and M7, 0.16 um wide,
 to a root level with the centre of the eight bank clock pins (y = 301 um).
 From the root a fixed H feeds the banks: two branch buffers midway between
 pairs 0 and 1 and between pairs 2 and 3, and a pair buffer at the height of
@@ -955,7 +955,11 @@ flow's final extraction, midway between early and late arrival, with the
 bank's insertion from flat timing (``runs/top_clock_gates.rst``,
 ``runs/top_gate_copies.rst``). 150 um of wire
 between repeaters costs 40 to 74 ps a stage at SS, and shorter steps did not
-lower the trunk. Moving the clock gates beside their registers shortened the
+lower the trunk. The wider rule of a22213d was written by the router as taper
+at the default width; at 0.16 um the trunk's resistance falls to a quarter,
+and the flow's mean arrival fell by 40 ps at both corners, of which sign-off's
+extraction, which takes the default width's resistance, credits about three
+quarters (``runs/top_trunk_heads.rst``). Moving the clock gates beside their registers shortened the
 gated branches, which had reached merge queue entries over 200 to 330 um of
 wire, and the tree to the bank pins came out 54 ps faster; the tree is still
 22 ps over the budget at SS and 22 ps at FF. Copying the gates of spread

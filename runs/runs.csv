@@ -124,3 +124,8 @@ top_port_hold,tarpon_tlb,signoff,-54.5,-12950,-1.1,-,-,-,top_gate_copies with th
 ci_72aec39,both,ci,-,-,-,-,-,-,make ci CI_CORES=3 in a clean clone of 72aec39 with an empty build folder beside a sign-off run: 15 of 15 steps pass in 1607 s; both layouts byte for byte those of ba4e3dc
 views_72aec39,both,views,-,-,-,-,-,-,make views in that clone: 38 checks pass
 signoff_ba4e3dc,both,signoff,-54.5,-5719,-2.2,0,0,18962,make signoff at ba4e3dc (8748 s): bank SIGNOFF PASS 28; top SIGNOFF OPEN 28 pass (slack: setup -54.5 ps SS on 366 ends and hold -2.2 ps FF on 56 SM request inputs; TT met); flat -54.7/-3.2 ps; clock spread -20.9/+28.0 ps passes; 12 of 14 items pass
+top_queue_reads,tarpon_tlb,final,-77.7,-10597,3.2,-,0,-,the merge queues read at both registered pointers (review M3) from synthesis (runs/top_trunk_heads.rst): toggle paths gone but the router rebuilt the ready multiplexer into three gates; sign-off --only slack -72.7 ps SS (363 ends) and hold -1.3 ps FF (17 ends); judged with the trunk
+top_wide_trunk,tarpon_tlb,final,-79.6,-12025,4.9,-,0,-,the clock trunk 0.16 um wide from the placement of ba4e3dc (runs/top_trunk_heads.rst): flow mean 423.1/289.6 ps SS/FF against 463.7/331.6; a coalescer net routed at 8x its span; sign-off --only slack -82.6 ps SS (417 ends) and hold -4.6 ps FF (2 ends); judged with the reads
+top_trunk_reads,tarpon_tlb,final,-43.5,-6526,6.2,-,0,-,both changes from the placement of top_queue_reads (runs/top_trunk_heads.rst): sign-off --only slack -46.6 ps SS (563 ends; 6.90 ns) and hold -1.3 ps FF (1 end); taken
+top_last_release,tarpon_tlb,final,-40.1,-5614,6.2,-,0,-,top_trunk_reads with the last routed round taking out padding that ends missing setup no longer need (61 cells): sign-off -46.6 ps SS (519 ends; 6.11 ns) and hold -1.3 ps FF (1 end); taken
+top_last_margin,tarpon_tlb,final,-40.1,-5632,6.8,-,0,-,top_last_release with the last round padding ends to 8 ps of hold where setup has room (20 pins): sign-off setup -46.6 ps SS (528 ends; 6.13 ns) and hold +0.01 ps (passes); the committed margin is 10 ps
