@@ -87,20 +87,22 @@ Each level is divided into units, one RTL instance or two each.
 The plan sized each unit by hand from its registers, at 35,000 cells for the
 top and 32,000 for each bank. The first synthesis replaced those estimates,
 and the outlines of both levels were derived from it (*Floorplan, power grid
-and budgets*, "Bank outline"). The sizes are now 78,395 cells for the top and
-37,494 for each bank, 378,347 for the whole unit. No logic was added or taken
+and budgets*, "Bank outline"). The sizes are now 81,142 cells for the top and
+37,494 for each bank, 381,094 for the whole unit. No logic was added or taken
 out to meet the plan.
 
 The two tables below are printed by ``scripts/cells_by_unit.py`` from each
 level's synthesized netlist (``build/flow/LEVEL/1_synth.v``): the top at
-a22213d, whose SM response merge changed after the RTL freeze, and the bank
-at 6f9596b, whose netlist has not changed since. Flops, clock
+8946bb2, whose merge queues read their entries at both pointers since review
+case M3 (2,747 cells more than at a22213d, 2,729 of them in the merge), and the bank at
+6f9596b, whose netlist has not changed since. Flops, clock
 gates and SRAMs inside a unit carry it in their instance names. Any other cell
 is counted with the unit of most of its loads, so next-state logic goes with
 the registers it feeds, and a cell that feeds only ports or banks goes with
 its drivers. ``--depth 2`` splits the units one level further. Most buffers
 and inverters are inverters on flop outputs, because the kit's flops have only
-an inverted output (8,622 of the top's 12,710 and 3,138 of the bank's 5,808).
+an inverted output (8,622 of the top's 12,710 at a22213d, and 3,138 of the
+bank's 5,808).
 
 Top, ``tarpon_tlb``:
 
@@ -119,25 +121,25 @@ Top, ``tarpon_tlb``:
      - ``u_request_input``
      - 2,431
      - 2
-     - 1,202
+     - 1,203
      - 10
-     - 3,645
+     - 3,646
      - 4,000
    * - coalescer
      - ``u_coalescer``
      - 6,692
      - 4
-     - 7,527
-     - 25,250
-     - 39,473
+     - 7,405
+     - 25,277
+     - 39,378
      - 14,000
    * - issue
      - ``u_issue``
      - 50
      - 0
-     - 58
+     - 46
      - 132
-     - 240
+     - 228
      - 1,500
    * - spine registers
      - ``u_spine``
@@ -151,25 +153,25 @@ Top, ``tarpon_tlb``:
      - ``u_merge``
      - 6,314
      - 72
-     - 1,518
-     - 6,408
-     - 14,312
+     - 1,540
+     - 9,115
+     - 17,041
      - 7,500
    * - walker
      - ``u_walker``
      - 5,773
      - 65
-     - 1,565
-     - 8,556
-     - 15,959
+     - 1,691
+     - 8,520
+     - 16,049
      - 5,000
    * - control
      - ``u_control``
      - 2,007
      - 64
-     - 388
-     - 1,580
-     - 4,039
+     - 409
+     - 1,593
+     - 4,073
      - 3,000
    * - cells of the level itself
      -
@@ -183,9 +185,9 @@ Top, ``tarpon_tlb``:
      -
      - 23,775
      - 216
-     - 12,424
-     - 41,980
-     - 78,395
+     - 12,460
+     - 44,691
+     - 81,142
      - 35,000
 
 Macros and hard blocks, not counted: 2 ``fakeram7_128x64``, 8 ``tlb_bank``.
