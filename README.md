@@ -93,13 +93,15 @@ clock trees and the SM port paths, and `mutant_survivors.rst` the mutants.
 
 ## RTL freeze
 
-The RTL was frozen at commit 782e5cb. Three changes followed, each with its
+The RTL was frozen at commit 782e5cb. Four changes followed, each with its
 reason from a report, a review or a failing test, and each entered in the
 review table: the APB port drops its request on a core reset in every state
-(A1, 61060f8), and the SM response path loads the next register whenever it
+(A1, 61060f8), the SM response path loads the next register whenever it
 is empty and lets `sm_rsp_ready` select the output register's next value
 last, with the priority moving only when a choice is popped (M0 to M2,
-28f4cde). The routed outlines are:
+28f4cde), and each merge queue reads its entries at both registered pointers
+before the record of the last edge picks one (M3, d424c59, proved equal to
+the version before). The routed outlines are:
 
 | Level | Die | Area | Note |
 |---|---|---|---|
