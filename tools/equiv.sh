@@ -103,7 +103,8 @@ budget_wall_s: 600
 JOB
 # The synthesized netlist against the last one, register by register from the first tick. A
 # register behind a copy of its clock gate pairs with its twin; the copies are taken to power
-# up alike.
+# up alike. The clock gates are read as enables: with the merge queues' two reads the top's
+# output register stayed undecided behind 36 gate copies, and as enables it is proved in 10 s.
 cat > "$work/paired.yaml" <<JOB
 input_paths:
   - ['in/synthesized.v', 'in/reference.v.boxes']
@@ -115,6 +116,7 @@ clock: $clocks
 constants: {scan_en: 0}
 control_rule: off
 cloned_gates: allow
+clock_gates: as_enables
 report_json: paired.json
 threads: 4
 budget_wall_s: 600
