@@ -104,7 +104,7 @@ JOB
 # The synthesized netlist against the last one, register by register from the first tick. A
 # register behind a copy of its clock gate pairs with its twin; the copies are taken to power
 # up alike. The clock gates are read as enables: with the merge queues' two reads the top's
-# output register stayed undecided behind 36 gate copies, and as enables it is proved in 10 s.
+# output register stayed undecided behind 36 gate copies, and as enables it is proved.
 cat > "$work/paired.yaml" <<JOB
 input_paths:
   - ['in/synthesized.v', 'in/reference.v.boxes']
