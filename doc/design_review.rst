@@ -453,7 +453,10 @@ the run or check that covers it has passed.
      - ``make equivalence-LEVEL`` in CI; a copy of the routed top with one
        AND2 before a stage-0 register made an OR2
      - passed: both steps equivalent on the top (17 s) and the bank (9 s);
-       the changed copy failed the second step (``runs/top_equivalence.rst``)
+       the changed copy failed the second step (``runs/top_equivalence.rst``).
+       After M3 the second step reads clock gates as enables, since the
+       output register stayed undecided behind 36 gate copies; both levels
+       pass, and a changed gate still fails
    * - C12
      - The clock trunk from the ``clk`` pin to the root had a rule of twice
        the width on M6 and M7, but 0.064 um is not in the layers' table of

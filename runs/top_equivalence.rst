@@ -161,3 +161,22 @@ In both the verdict is exit 2 rather than 1: the checker stops pairing
 registers by name once a register's data differs. Either fails the target,
 since only exit 0 passes. What is not checked stays as above, except that
 the second step pairs registers one to one from the first tick.
+
+Clock gates as enables (the merge queues' two reads)
+----------------------------------------------------
+
+With the merge queues reading their entries at both pointers (review case
+M3), CI's second step on the routed top of 8946bb2 ended undecided::
+
+    diagnosis: not decided (unmatched-registers): u_merge.output_response_q[0]$_DFF_P_:data
+      (4406 gates over 200 inputs and registers), u_merge.output_response_q[1]$_DFF_P_:data ...
+    Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+
+The only registers without partner were 36 copies of clock gates, as
+before. With ``clock_gates: as_enables`` in the second step
+(``tools/equiv.sh`` at a669cd4) the top's target passed in 17 s and the
+bank's in 8 s on the same netlists. On a copy of the routed top with the
+``AND2x2_ASAP7_75t_L`` ``_080588_`` made an ``OR2x2_ASAP7_75t_L`` the step ended
+with exit 1 at ``u_merge.g_queue[2].u_queue.write_pointer_q[1]$_DFFE_PP_:data``.
+Why the output register stayed undecided with the gates read as cells was
+not found.
