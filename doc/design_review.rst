@@ -487,7 +487,8 @@ the run or check that covers it has passed.
        hold where setup has room for a fast buffer.
      - sign-off's slack check
      - passed at a margin of 8 ps: setup TNS 6.90 to 6.13 ns, hold -1.3 to
-       +0.01 ps at FF (run ``top_last_margin``)
+       +0.01 ps at FF (run ``top_last_margin``); at 10 ps in the run of
+       ``make signoff`` at 8946bb2 hold passes by 0.011 ps at FF
 
 Drain-first invalidation
 ------------------------

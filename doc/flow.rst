@@ -416,13 +416,13 @@ at 45 ps had seven levels and 256 ps of insertion in the bank
      - 13.7 / 12.7 ps
      - 46.2 ps
    * - ``tarpon_tlb``
-     - 463.7 ps
-     - 331.6 ps
-     - 12.9 / 10.7 ps
-     - 144.5 ps, worst pin of the clock network
+     - 422.8 ps
+     - 291.2 ps
+     - 13.1 / 13.2 ps
+     - 90.9 ps, worst pin of the clock network
 
 Both rows are the flow's final report with extracted parasitics, the bank at
-52adfeb and the top at ba4e3dc. The specification's limit on port registers
+52adfeb and the top at 8946bb2. The specification's limit on port registers
 is 5% of the period or 30 ps.
 
 Routing
@@ -495,10 +495,10 @@ Routed results
      - ``tarpon_tlb``
    * - Setup WNS, SS, extracted
      - +8.1 ps (sign-off +6.3 ps)
-     - -59.7 ps, TNS -9.3 ns (sign-off -54.5 ps, TNS -5.7 ns)
+     - -40.1 ps, TNS -5.7 ns (sign-off -46.6 ps, TNS -6.2 ns)
    * - Hold WNS, FF, extracted
      - +3.5 ps (sign-off +4.9 ps)
-     - +6.2 ps (sign-off -2.2 ps)
+     - +6.8 ps (sign-off +0.01 ps)
    * - Router markers
      - 0
      - 0
@@ -510,11 +510,12 @@ Routed results
      - SIGNOFF OPEN, 28 checks pass; slack open
 
 The flow's figures are from its final report in the run of ``make signoff``
-at ba4e3dc (the bank's layout is byte for byte that of 52adfeb); sign-off's
+at 8946bb2 (the bank's layout is byte for byte that of 52adfeb); sign-off's
 are from its own extraction in the same run (``runs/signoff_levels.rst``).
-Sign-off reads the top's worst setup 5 ps better than the flow's extraction
-but its hold 8 ps worse, on SM request inputs where its reference register
-is itself a request register; at 0e24200 it read those inputs' setup up to
+Sign-off reads the top's worst setup 6.5 ps worse than the flow's extraction
+and its hold 6.8 ps worse, on SM request inputs, in part because its
+extraction takes the 0.16 um clock trunk at the default width's resistance
+(``runs/top_trunk_heads.rst``); at 0e24200 it read those inputs' setup up to
 34 ps worse (-39.2 against -5.1 ps). Paths through the SRAMs rest on
 their typical-only view and are estimates. Every miss stands in
 ``signoff/pending``.

@@ -182,18 +182,18 @@ insertion delay, which the top's tree feeds early.
      - 120.6 ps
      - flow's final report (layout of 52adfeb, unchanged at c1b887f); TT from the flat clock check at a22213d
    * - ``tarpon_tlb``, its own registers
-     - 484.6 ps
-     - 397.8 ps
-     - 351.5 ps
-     - sign-off's clocks check in the run of ``make signoff`` at ba4e3dc
+     - 453.4 ps
+     - 370.1 ps
+     - 325.9 ps
+     - sign-off's clocks check in the run of ``make signoff`` at 8946bb2
    * - every register of both levels, flat
-     - 477.6 ps
+     - 446.4 ps
      - not measured
-     - 351.1 ps
+     - 324.3 ps
      - ``make signoff``'s clock item in the same run
 
-At SS the flat registers lie 20.9 ps below to 28.0 ps above the mean, and at
-FF 18.5 ps below to 15.2 ps above, within the 37 ps that the specification
+At SS the flat registers lie 17.8 ps below to 23.0 ps above the mean, and at
+FF 16.2 ps below to 14.9 ps above, within the 37 ps that the specification
 allows.
 
 Pins

@@ -921,6 +921,7 @@ pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
      - 48a863f, final
      - Gates moved (0e24200), final
      - Gates copied (ba4e3dc), final
+     - Wide trunk (8946bb2), final
    * - ``clk`` pin to root
      - 90 ps
      - 200 ps
@@ -928,6 +929,7 @@ pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
      - 159 ps
      - 165 ps
      - 175 ps
+     - 132 ps
    * - root to bank pins
      - 80 ps
      - 167 ps
@@ -935,10 +937,12 @@ pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
      - 158 ps
      - 104 ps
      - 105 ps
+     - 103 ps
    * - bank insertion
      - 180 ps
      - 256 ps
      - 183 ps
+     - 176 ps
      - 176 ps
      - 176 ps
      - 176 ps
@@ -949,10 +953,11 @@ pins, 180 ps in the bank and 90 ps for the margin and the top's last levels.
      - 516 / 367 ps
      - 462 / 332 ps
      - 464 / 332 ps
+     - 423 / 291 ps
 
 The figures of 19811f7 and a22213d are the flow's own at the clock-tree
 stage for the parts and its final report for the means
-(``runs/clock_latency.rst``). Those of 48a863f, 0e24200 and ba4e3dc are the
+(``runs/clock_latency.rst``). Those of 48a863f, 0e24200, ba4e3dc and 8946bb2 are the
 flow's final extraction, midway between early and late arrival, with the
 bank's insertion from flat timing (``runs/top_clock_gates.rst``,
 ``runs/top_gate_copies.rst``). 150 um of wire
@@ -967,6 +972,9 @@ wire, and the tree to the bank pins came out 54 ps faster; the tree is still
 22 ps over the budget at SS and 22 ps at FF. Copying the gates of spread
 registers (ba4e3dc) left the mean where it was but drew the late registers
 in: every register of both levels now lies within 37 ps of the common mean.
+With the wide trunk (8946bb2) the flow's mean is 423 ps at SS and 291 ps at
+FF, inside the budget, while sign-off reads 453.4 and 325.9 ps, 13 ps over
+it at SS, because its extraction takes the trunk at the default width.
 
 Layers and power
 ----------------
@@ -1150,11 +1158,10 @@ Measured figures
 
 Each result names its run and commit, and the figures are in the run table
 (``runs/runs.csv``, ``runs/signoff.csv``) and the records under ``runs/``.
-The release run is ``make signoff`` from a clean clone of c1b887f, which
-rebuilt both levels to GDS (the bank byte for byte as at 52adfeb). The run
-``signoff_0e24200`` is ``make signoff`` at 0e24200 in the same clone, and
-``signoff_ba4e3dc`` at ba4e3dc; their synthesis and the bank's layout are
-those of the release run, byte for byte.
+The latest run is ``signoff_8946bb2``, ``make signoff`` from a clean clone
+of 8946bb2, which rebuilt both levels to GDS (the bank byte for byte as at
+52adfeb). Release 1.0 is ``make signoff`` from a clean clone of c1b887f;
+``signoff_0e24200`` and ``signoff_ba4e3dc`` ran in that clone.
 
 .. list-table::
    :header-rows: 1
@@ -1164,37 +1171,37 @@ those of the release run, byte for byte.
      - Result
    * - cells, top, synthesis
      - 35,000 planned, corrected to 78,200 by unit
-     - 78,395 (release run)
+     - 81,142 (run ``signoff_8946bb2``; 78,395 before review case M3)
    * - cells, bank, synthesis
      - 32,000 planned, corrected to 37,500
-     - 37,494 (release run)
+     - 37,494 (run ``signoff_8946bb2``)
    * - bank outline and utilization, routed
      - 114 um, 62%
-     - 129.6 um square, 62.2% (release run)
+     - 129.6 um square, 62.2% (run ``signoff_8946bb2``)
    * - placed WNS at SS, bank
      - not negative
      - +15.4 ps (run ``bank_place``, recorded at b03f9cb)
    * - placed WNS at SS, top
      - not negative
-     - -35.0 ps with ideal clocks (flow's placement stage at ba4e3dc; -53.2 ps at 0e24200)
+     - -52.6 ps with ideal clocks (flow's placement stage at 8946bb2; -35.0 ps at ba4e3dc)
    * - SLVT share, each level
      - at most 35%
-     - bank 4.6%, top 21.1% (run ``signoff_ba4e3dc``)
+     - bank 4.6%, top 21.9% (run ``signoff_8946bb2``)
    * - bank clock insertion delay
      - 180 ps at SS (latency budget)
-     - 182.7 ps at SS alone, 120.6 ps at FF; 175.7 to 176.3 ps in each copy at the top, flat (run ``signoff_ba4e3dc``)
+     - 182.7 ps at SS alone, 120.6 ps at FF; 175.7 to 176.2 ps in each copy at the top, flat (run ``signoff_8946bb2``)
    * - top clock arrival at its registers
      - 440 ps at SS (latency budget)
-     - 484.6 ps at SS, 397.8 at TT, 351.5 at FF (run ``signoff_ba4e3dc``, sign-off's clocks check)
+     - 453.4 ps at SS, 370.1 at TT, 325.9 at FF (run ``signoff_8946bb2``, sign-off's clocks check)
    * - port-register skew at SS
      - 5% of the period or 30 ps
-     - bank 13.9 ps, top 15.6 ps (run ``signoff_ba4e3dc``, sign-off's clocks check)
+     - bank 13.9 ps, top 11.8 ps (run ``signoff_8946bb2``, sign-off's clocks check)
    * - static IR drop, bank plus top, each rail
      - 3%
-     - 2.23% VDD, 1.93% VSS (run ``signoff_ba4e3dc``)
+     - 2.23% VDD, 1.93% VSS (run ``signoff_8946bb2``)
    * - hit latency, worst bank (``+test=latency``)
      - 10 planned, at most 11
-     - 10 (run ``signoff_ba4e3dc``)
+     - 10 (run ``signoff_8946bb2``)
    * - hit lookups a cycle (``+test=workload``)
      - at least 3.4
-     - 3.983 (run ``signoff_ba4e3dc``)
+     - 3.983 (run ``signoff_8946bb2``)

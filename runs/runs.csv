@@ -129,3 +129,8 @@ top_wide_trunk,tarpon_tlb,final,-79.6,-12025,4.9,-,0,-,the clock trunk 0.16 um w
 top_trunk_reads,tarpon_tlb,final,-43.5,-6526,6.2,-,0,-,both changes from the placement of top_queue_reads (runs/top_trunk_heads.rst): sign-off --only slack -46.6 ps SS (563 ends; 6.90 ns) and hold -1.3 ps FF (1 end); taken
 top_last_release,tarpon_tlb,final,-40.1,-5614,6.2,-,0,-,top_trunk_reads with the last routed round taking out padding that ends missing setup no longer need (61 cells): sign-off -46.6 ps SS (519 ends; 6.11 ns) and hold -1.3 ps FF (1 end); taken
 top_last_margin,tarpon_tlb,final,-40.1,-5632,6.8,-,0,-,top_last_release with the last round padding ends to 8 ps of hold where setup has room (20 pins): sign-off setup -46.6 ps SS (528 ends; 6.13 ns) and hold +0.01 ps (passes); the committed margin is 10 ps
+ci_6d48493,both,ci,-,-,-,-,-,-,make ci CI_CORES=3 in a clean clone of 6d48493 (layouts of 8946bb2): 14 of 15 steps pass in 1751 s; the top's second equivalence step ended undecided at the SM output register behind 36 gate copies (runs/top_equivalence.rst)
+signoff_8946bb2,both,signoff,-46.6,-6214,0.0,0,0,19356,make signoff THREADS=8 RELEASE_CORES=12 in a fresh clone of 8946bb2 with an empty build folder (8604 s): bank SIGNOFF PASS 28; top SIGNOFF OPEN 28 pass (slack: setup -46.6 ps SS on 557 ends; hold +0.01 ps FF passes; TT met); flat -37.5/-1.2 ps; equivalence of the top undecided (fixed at a669cd4); other items pass
+equivalence_30f60ba,both,equivalence,-,-,-,-,-,-,make release-equivalence_tarpon_tlb release-equivalence_tlb_bank in the clone of that run pulled to 30f60ba (layouts unchanged): both pass (14 s and 6 s)
+ci_a669cd4,both,ci,-,-,-,-,-,-,make ci CI_CORES=3 in a clean clone of a669cd4 with an empty build folder beside the sign-off run: 15 of 15 steps pass in 1742 s; both layouts byte for byte those of signoff_8946bb2
+views_a669cd4,both,views,-,-,-,-,-,-,make views in that clone: 38 checks pass

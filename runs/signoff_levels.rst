@@ -610,3 +610,107 @@ The flat figures by path group::
 
 The flat hold miss is the top's own, at ``sm_req_vpn[12]``. Out of the banks
 setup went from -26.2 to +22.6 ps.
+
+Release run at 8946bb2: make signoff from a clean clone (signoff_8946bb2)
+-------------------------------------------------------------------------
+
+``make signoff THREADS=8 RELEASE_CORES=12`` in a fresh clone of 8946bb2 (the
+merge queues' two reads, the 0.16 um clock trunk and the last round's hold)
+with an empty build folder, 8,604 s (2 hours 23 minutes). The bank's layout
+came out byte for byte as at 52adfeb (``9_final.def`` sha256 637ad0bb...),
+and the top's as in the trial ``top_last_margin`` but for the last round's
+margin of 10 ps (``runs/top_trunk_heads.rst``)::
+
+   PASS layouts: both levels built to GDS, ECO rounds included
+   PASS signoff_tlb_bank: SIGNOFF PASS tlb_bank: 28 passed
+   FAIL signoff_tarpon_tlb: SIGNOFF OPEN tarpon_tlb (not signed off): 28 passed; open: slack
+   FAIL flat_timing: worst setup -37.5 ps (func SS), worst hold -1.2 ps (func FF), 4 sessions
+   PASS ir_sum: bank + top per rail: VDD 0.440 + 1.789 = 2.229 %, VSS 0.431 + 1.501 = 1.933 % (limit 3 %)
+   PASS scan_shift: 37 chains at 2 levels, 2368 bits checked, 0 unknown, 0 wrong
+   PASS unknown_start: 4 of 4 runs pass (routed netlist and RTL of each level)
+   PASS layout_checks: 26 of 26 checks pass
+   PASS equivalence_tlb_bank: tlb_bank equivalence exit 0 after 5 s
+   FAIL equivalence_tarpon_tlb: tarpon_tlb equivalence exit 2 after 15 s
+   PASS bank_utilization: 62.2% (target 62%, held to 60 to 64)
+   PASS slvt_share: tlb_bank 4.6%, tarpon_tlb 21.9% (limit 35%)
+   PASS channel_widths: 10 channels, widest 10.80 um, 0 cells in them, 0 failed (limit 12 um)
+   PASS clock_levels: SS insertion 446.4 ps, spread 40.8 ps (-17.8/+23.0 about the mean), banks 175.7 to 176.2 ps from their pins; FF insertion 324.3 ps, spread 31.1 ps (-16.2/+14.9 about the mean), banks 117.4 to 117.8 ps from their pins; limit 37.0 ps from the mean
+   signoff: 11 passed, 3 failed, 8604 s
+
+The bank: SIGNOFF PASS with 28 checks, setup +6.3 ps at SS and hold +4.9 ps
+at FF, as in the release run of c1b887f.
+
+The top::
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.046589 ns (at least 0), sm_rsp_ready to u_merge.ready_toggle_q[6]$_DFF_P_/D; 557 of 51431 endpoints miss, by 6.214 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN tarpon_tlb (not signed off): 28 passed; open: slack
+
+Hold passes at every corner and mode, by 0.011 ps at FF (the SM request
+inputs). Setup at TT is +10.0 ps. The other figures: mean clock arrival
+453.4, 370.1 and 325.9 ps at SS, TT and FF (484.6, 397.8 and 351.5 ps at
+ba4e3dc), port registers 11.8 ps from the mean, clock slew 41.4 ps at TT,
+power 468.6 mW at TT, IR drop 1.79%, 81,142 cells at synthesis, cell area
+19,356 um2, mutants 96.7% and 95%, coverage 99.80% and 99.41%.
+
+The failing setup endpoints at SS by path group (sign-off's ``sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst
+     - Ends
+     - Sum
+   * - ``sm_rsp_ready`` to the ready toggles
+     - -46.6 ps
+     - 9
+     - -0.31 ns
+   * - ``sm_rsp_ready`` to the SM output register
+     - -35.9 ps
+     - 289
+     - -5.21 ns
+   * - coalescer stage 1 to stage 2
+     - -24.6 ps
+     - 2
+     - -0.03 ns
+   * - a merge queue entry to the output register
+     - -21.6 ps
+     - 1
+     - -0.02 ns
+   * - bank responses into the merge's choice registers
+     - -19.8 ps
+     - 22
+     - -0.17 ns
+   * - ``sm_rsp_ready`` to the output valid bits
+     - -13.2 ps
+     - 4
+     - -0.04 ns
+   * - SM request inputs
+     - -11.1 ps
+     - 221
+     - -0.41 ns
+
+The project's equivalence of the top ended undecided at the SM output
+register behind 36 clock gate copies; with the clock gates read as enables
+in the second step (a669cd4) both levels pass on the same netlists, run in
+this clone pulled to 30f60ba (``make release-equivalence_tarpon_tlb
+release-equivalence_tlb_bank``, 14 and 6 s), and a changed gate still fails
+(``runs/top_equivalence.rst``). The flat figures by path group::
+
+   mode   corner    setup     hold  into_bank  into_bank  from_bank  from_bank
+   func   SS        -37.5     16.0       77.3      102.3      -17.2       42.4
+   func   FF         44.7     -1.2      329.6       48.2      269.2       19.0
+   shift  SS        456.6     16.0     3336.5      102.3     3242.1       42.4
+   shift  FF        564.3     -1.2     3588.9       48.3     3528.4       19.0
+
+The worst flat setup path is the top's own (``sm_rsp_ready`` into a ready
+toggle). The worst flat hold is ``sm_rsp_ready`` into
+``u_merge.output_response_q[275]`` at FF: in the flat run the reference
+register of the input budget sees the clock at 301.3 ps and the capturing
+register at 354.5 ps, where the top alone passes.
+
+``make views`` in the clean clone of a669cd4, whose layouts are those of
+this run byte for byte, passed its 38 checks.

@@ -144,8 +144,8 @@ With both, the toggle paths no longer lead. Sign-off's breakdown of
      - -0.02 ns
    * - bank responses into the merge's choice registers
      - -19.8 ps
-     - 26
-     - -0.18 ns
+     - 22
+     - -0.17 ns
    * - ``sm_rsp_ready`` to the output valid bits
      - -13.2 ps
      - 4
@@ -185,3 +185,13 @@ Not checked
 The RTL change was not run alone to the end of the flow with the wide
 trunk's settings held apart from the last round's. Each run is one outcome
 of the repair; no run was repeated to measure the spread.
+
+Release run
+-----------
+
+``make signoff`` from a clean clone of 8946bb2, with the last round's margin
+at 10 ps (``runs/signoff_levels.rst``, run ``signoff_8946bb2``): the top's
+setup -46.6 ps at SS on 557 endpoints (6.21 ns in all), hold +0.011 ps at FF,
+TT met; the margin of 10 ps padded 52 pins against 20 at 8 ps and left the
+same worst hold end, and 221 SM request inputs miss setup against 192.
+

@@ -12,43 +12,46 @@ invalidations over APB.
 ![Routed top, four bank pairs along the spine](doc/layout_top.png)
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
-times, layout of commit ba4e3dc.
+times, layout of commit 8946bb2.
 
-**The design is not signed off.** Its latest sign-off is `make signoff` on
-commit ba4e3dc (run `signoff_ba4e3dc`, 2 hours 26 minutes), in a clone whose
-build folder held the stages of 0e24200: every stage whose inputs had changed
-was rebuilt, the top from its global placement to GDS, and the bank's layout
-came out byte for byte that of 52adfeb. Later commits change only the
-records, the documents and `signoff/pending`. The bank `tlb_bank` is signed
-off: SIGNOFF PASS with 28 checks. The top ends SIGNOFF OPEN with 28 checks
-passing and one open, slack: setup -54.5 ps at SS (TT is met) and hold
--2.2 ps at FF on 56 SM request inputs, both listed in `signoff/pending`. Of
-the project's own items, flat timing fails as the top does; the other ten
-pass, the clock spread across both levels among them since the placement
-copies the clock gates of spread registers. Release 1.0 (tag v1.0, layout of
+**The design is not signed off.** Its latest sign-off is `make signoff` from
+a fresh clone of commit 8946bb2 with an empty build folder (run
+`signoff_8946bb2`, 2 hours 23 minutes), which built both levels to GDS; the
+bank's layout came out byte for byte that of 52adfeb. The bank `tlb_bank` is
+signed off: SIGNOFF PASS with 28 checks. The top ends SIGNOFF OPEN with 28
+checks passing and one open, slack: setup -46.6 ps at SS on 557 endpoints
+(TT is met), listed in `signoff/pending`. Hold passes at every corner, by
+0.011 ps at FF, which is a thin margin. Of the project's own items, flat
+timing fails (setup -37.5 ps at SS, hold -1.2 ps at FF), and the top's
+equivalence ended undecided in that run; the equivalence script was
+corrected at a669cd4 (clock gates read as enables in its second step), and
+both levels' equivalence then passed on the same netlists. The other nine
+items pass. Later commits change only the equivalence script, the
+records, the documents and `signoff/pending`; CI on a clean clone of a669cd4
+rebuilt both layouts byte for byte. Release 1.0 (tag v1.0, layout of
 c1b887f, top setup -83.1 ps and 32 pins over the slew limit) is recorded in
 `runs/signoff_levels.rst`.
 
 ## Targets and results
 
-Figures come from the run `signoff_ba4e3dc` unless another run is named:
+Figures come from the run `signoff_8946bb2` unless another run is named:
 the sign-off command (`signoff run`, whole or `--only` as named) or the
 project's own items of `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `signoff_ba4e3dc` |
+| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `signoff_8946bb2` |
 | Hitting lookups a cycle, 4 banks | at least 2.6 | 3.327 | `make bench-four-banks` at f9d618d |
-| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `signoff_ba4e3dc` |
+| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `signoff_8946bb2` |
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
 | Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
-| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `signoff_ba4e3dc` |
-| Coverage, top | 90% of lines and branches | 99.80% lines, 99.40% branches | `signoff_ba4e3dc` |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `signoff_ba4e3dc` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff_ba4e3dc` (survivors 5 and 105 have no effect at the ports) |
-| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `signoff_ba4e3dc` |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `signoff_ba4e3dc` |
+| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `signoff_8946bb2` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.41% branches | `signoff_8946bb2` |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `signoff_8946bb2` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff_8946bb2` (survivors 5 and 105 have no effect at the ports) |
+| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `signoff_8946bb2` |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `signoff_8946bb2` |
 | Bank hold slack, FF | at least 0 | +4.9 ps | same run |
 | Bank utilization | 62% | 62.2% | same run |
 | Bank die area | at most 16,900 um2 | 16,796 um2 | same run, goals check |
@@ -56,30 +59,30 @@ project's own items of `make signoff`.
 | Bank DRC, LVS, routing, gatesim, equivalence, RTL match | clean | clean | same run |
 | Bank cells at synthesis | planned 37,500 | 37,494 | same run |
 | Bank clock insertion, SS / FF | 180 ps at SS | 182.7 / 120.6 ps | flow's final report, same run |
-| Top cells at synthesis | planned 78,200 | 78,395 | same run, size check |
+| Top cells at synthesis | planned 78,200 | 81,142 (78,395 before the merge queues' two reads) | same run, size check |
 | Top die area | at most 240,000 um2 | 232,076 um2 | same run, goals check |
 | Top routing | no marker, no open or short | passes | same run |
-| Top setup slack, SS | at least 0 | **-54.5 ps** (366 of 51,462 endpoints, 5.7 ns in all); +12.6 ps at TT | same run |
-| Top hold slack | at least 0 | **-2.2 ps** at FF (56 SM request inputs); +9.5 ps at TT | same run |
+| Top setup slack, SS | at least 0 | **-46.6 ps** (557 of 51,431 endpoints, 6.2 ns in all); +10.0 ps at TT | same run |
+| Top hold slack | at least 0 | +0.011 ps at FF (SM request inputs); +10.3 ps at TT | same run |
 | Top slew, load and fanout limits, every corner and mode | within limits | every item passes (13 of 13) | same run |
 | Top port buffers | a buffer at each switching port | every port | same run |
 | Top DRC, LVS, grid, placement, macros, crossings, clocks, sdc, constrained, exceptions | clean | pass | same run |
-| Top power, workload at TT | none | 467.6 mW, each bank at the 47.22 mW of its own run | same run |
+| Top power, workload at TT | none | 468.6 mW, each bank at the 47.22 mW of its own run | same run |
 | Top equivalence and RTL match (sign-off, scan held off) | pass | pass | same run |
 | Top static IR drop, bumps on a 40.32 um grid a rail | at most 2.5% | 1.79% VDD, 1.50% VSS | same run |
 | Summed IR drop at the banks' pins, both levels | at most 3% | 2.23% VDD, 1.93% VSS | same run, `ir_sum` item |
-| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 15.6 ps | same run, clocks check |
-| Clock slew at the register pins, TT | at most 60 ps | 41.9 ps | same check |
-| Top mean clock arrival, SS / TT / FF | 440 ps at SS (latency budget) | **484.6** / 397.8 / 351.5 ps | same check |
-| Every register of both levels from the mean, SS / FF | within 37 ps | 20.9 below to 28.0 above / 18.5 below to 15.2 above (means 477.6 and 351.1 ps) | same run, `clock_levels` item |
-| SLVT share | at most 35% | bank 4.6%, top 21.1% | same run, `slvt_share` item |
-| Flat timing across both levels | closes in every mode | **func setup -54.7 ps at SS, hold -3.2 ps at FF**, both the top's own paths; out of the banks +22.6 ps; shift setup passes | same run, `flat_timing` item |
+| Port registers from the mean clock arrival | within 37 ps (5% of the period) | 11.8 ps | same run, clocks check |
+| Clock slew at the register pins, TT | at most 60 ps | 41.4 ps | same check |
+| Top mean clock arrival, SS / TT / FF | 440 ps at SS (latency budget) | **453.4** / 370.1 / 325.9 ps (flow's extraction 422.8 ps at SS) | same check |
+| Every register of both levels from the mean, SS / FF | within 37 ps | 17.8 below to 23.0 above / 16.2 below to 14.9 above (means 446.4 and 324.3 ps) | same run, `clock_levels` item |
+| SLVT share | at most 35% | bank 4.6%, top 21.9% | same run, `slvt_share` item |
+| Flat timing across both levels | closes in every mode | **func setup -37.5 ps at SS, hold -1.2 ps at FF**, the top's own `sm_rsp_ready` paths; out of the banks -17.2 ps; shift setup passes | same run, `flat_timing` item |
 | Scan shift through every chain, routed netlists | passes | 37 chains at two levels, 2,368 bits, all pass | same run, `scan_shift` item |
 | No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | same run, `unknown_start` item |
-| Bank routed netlist equal to RTL | proved | proved in 5 s, RTL to synthesis and synthesis to routed | same run; CI |
-| Top routed netlist equal to RTL | proved | proved in 11 s, RTL to synthesis and synthesis to routed register by register | same run; CI |
-| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` in the clean clone of 72aec39 below, whose layouts are those of ba4e3dc byte for byte |
-| CI on a clean checkout | about 30 minutes | 1,607 s, 15 of 15 steps pass | `make ci CI_CORES=3` in a clean clone of 72aec39 with an empty build folder, beside a sign-off run on 4 cores |
+| Bank routed netlist equal to RTL | proved | proved in 5 s, RTL to synthesis and synthesis to routed | same run; CI at a669cd4 |
+| Top routed netlist equal to RTL | proved | **undecided in the run** (second step, 36 gate copies); proved in 14 s on the same netlist with clock gates read as enables (a669cd4), register by register | same run; item rerun at 30f60ba; CI at a669cd4 |
+| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` in the clean clone of a669cd4 below, whose layouts are those of 8946bb2 byte for byte |
+| CI on a clean checkout | about 30 minutes | 1,742 s, 15 of 15 steps pass | `make ci CI_CORES=3` in a clean clone of a669cd4 with an empty build folder, beside a sign-off run on 12 cores |
 
 Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
 timing view (derated 10%) or on the specification's SRAM power figures. Run
@@ -88,6 +91,8 @@ something, `signoff_levels.rst` the whole runs, `top_clock_gates.rst` and
 `top_routed_rounds.rst` the work since release 1.0, `top_late_clusters.rst`
 the late clock clusters, the merge's long paths and two trials on them,
 `top_gate_copies.rst` the copies of the clock gates that closed the spread,
+`top_trunk_heads.rst` the wide clock trunk, the merge queues' two reads and
+the last round's hold,
 `top_slew_wires.rst` the slew work of that release, `clock_latency.rst` the
 clock trees and the SM port paths, and `mutant_survivors.rst` the mutants.
 
@@ -112,27 +117,26 @@ the version before). The routed outlines are:
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Top setup misses by 54.5 ps at SS (366 endpoints, 5.7 ns in all); TT is
-  met. The worst paths are the merge's: the ready toggles and the ready-seen
-  bits beside the merge queues reach the SM output register over about
-  270 um and 11 gates (-54.5 and -42.7 ps), and `sm_rsp_ready` reaches the
-  toggles and the output register (-49.7 and -49.0 ps, 265 endpoints), where
-  the derates between the reference register at the mean arrival and the
-  capturing one take about 50 ps of the 260 ps that the port budget leaves.
-  The coalescer's stage 0 into stage 1 (-30.3 ps) and the SM request inputs
-  (-24.8 ps, 48 endpoints) follow. Holding the queue entries in a region
-  near the SM pins lost setup (`runs/top_late_clusters.rst`); what is left
-  is a response path whose output register does not wait in the same cycle
-  for a queue head 270 um away.
-- Top hold misses by 2.2 ps at FF on 56 SM request inputs, where sign-off's
-  reference register is a request register 53 ps ahead of the capturing one
-  with the derates; the flow reads +6.2 ps. A hold margin for the port
-  inputs in the last routed round brought it to -1.1 ps on 6 endpoints at
-  the cost of 910 setup endpoints (`runs/top_gate_copies.rst`).
-- The top's clock arrives at 484.6 ps at SS against the latency budget of
-  440 ps.
-- Flat timing misses as the top does: setup -54.7 ps at SS, hold -3.2 ps at
-  FF on an SM request input.
+- Top setup misses by 46.6 ps at SS (557 endpoints, 6.2 ns in all); TT is
+  met. The worst paths start at `sm_rsp_ready`: into the ready toggles
+  (-46.6 ps) and the SM output register (-35.9 ps, 289 endpoints, 5.2 ns).
+  The reference register of the input budget sees the clock at 487 ps with
+  the late derate and the capturing toggle at 420 ps with the early one, and
+  the ready tree to about 300 loads and the last two gates take 196 of the
+  260 ps. The coalescer's stage 1 into stage 2 (-24.6 ps), the bank
+  responses into the merge's choice registers (-19.8 ps) and the SM request
+  inputs (-11.1 ps, 221 endpoints) follow. The merge queues' reads at both
+  pointers removed the toggle paths of ba4e3dc, and the wide clock trunk
+  took 31 ps off the mean clock arrival at SS (`runs/top_trunk_heads.rst`).
+- The top's clock arrives at 453.4 ps at SS in sign-off against the latency
+  budget of 440 ps; the flow's extraction reads 422.8 ps. Sign-off's
+  extraction takes the 0.16 um trunk at the default width's resistance.
+- Top hold passes by only 0.011 ps at FF on the SM request inputs, whose
+  setup and hold windows are narrow at the two corners.
+- Flat timing misses: setup -37.5 ps at SS (the top's own `sm_rsp_ready`
+  path) and -17.2 ps out of the banks into the merge's choice registers,
+  hold -1.2 ps at FF on `sm_rsp_ready` into the output register, where the
+  top alone passes.
 - Two mutants of the top's draw and three of the bank's survive; each is
   argued to have no effect at the ports, without a proof.
 
