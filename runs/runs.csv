@@ -43,11 +43,11 @@ top_kept_782e5cb,tarpon_tlb,final,-120.2,-105279,-10.1,0,0,-,same flow on the wa
 bank_signoff_run3,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: 27 checks pass; record failed on two new bench figures
 top_signoff_layout,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,layout and timing checks; DRC LVS grid placement pass; 30 slew pins; IR 3.4% and 4.4% on the first bump grid
 top_signoff_ir,tarpon_tlb,signoff,-,-,-,-,-,-,IR 1.78% VDD and 2.49% VSS on bumps at 40.32 um a rail
-bank_signoff_run4,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: SIGNOFF PASS, 28 checks
+bank_signoff_run4,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off: SIGNOFF PASS with 28 checks
 top_equiv_hold,tarpon_tlb,signoff,-,-,-,-,-,-,equiv and rtl pass with the banks' scan inputs held low under [[inserted]]
 top_response_gates,tarpon_tlb,groute,-381.6,-124846,-,-,-,-,50 small clock gates on the SM response and next registers: gates miss by 96-114 ps (ICG setup 57 ps); outputs -148 ps; not taken
 top_whole,tarpon_tlb,signoff,-125.9,-114300,-8.1,0,0,-,whole sign-off at 68570e2: SIGNOFF FAIL; 25 pass; gatesim fails (RTL checks before reset); IR 2.87% and 2.50% with bank power; slack and electrical open
-bank_signoff_run5,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off at e55ccc3: SIGNOFF PASS, 27 checks
+bank_signoff_run5,tlb_bank,signoff,3.6,0,1.4,0,0,6953,whole sign-off at e55ccc3: SIGNOFF PASS with 27 checks
 top_rtl_checks,tarpon_tlb,signoff,-,-,-,-,-,-,design bench coverage gatesim mutants at e55ccc3: all pass; gatesim 24 of 24
 top_upper_straps,tarpon_tlb,signoff,-130.5,-111004,-19.8,0,0,-,M8 and M9 straps 2.0 um every 10.08 um: IR 1.80% and 1.51% with bank power; summed 2.26% and 1.94%; not yet in the flow (no DRC or routing check)
 top_grid,tarpon_tlb,final,-130.5,-111004,-19.8,0,0,-,M8 and M9 straps 2.0 um every 10.08 um in the flow; hold -19.8 ps into the spine's walk registers
@@ -56,7 +56,7 @@ top_useful_skew,tarpon_tlb,groute,-157.6,-83258,-28.2,-,-,-,tree with -useful_sk
 top_response_ring,tarpon_tlb,groute,-261.8,-141462,-,-,-,-,response entries in a ring of three (ready loads 37 registers); outputs -261.8 ps and ready paths -133.8 ps; not taken
 top_ready_pin,tarpon_tlb,groute,-239.4,-75619,-45.9,-,-,-,sm_rsp_ready in the middle of its pin group and the ready toggles in the response strip; ready paths -146.3 ps; not taken
 top_whole2,tarpon_tlb,signoff,-129.0,-101800,-14.6,0,0,-,whole sign-off at 19811f7: SIGNOFF FAIL; 26 pass; ir passes at 1.80% and 1.52% but its pending row was stale; slack and electrical open; summed IR 2.26%
-top_ir2,tarpon_tlb,signoff,-,-,-,-,-,-,--only power,ir at 19811f7 with the ir row removed: both pass; 1.80% VDD and 1.52% VSS
+top_ir2,tarpon_tlb,signoff,-,-,-,-,-,-,--only power and ir at 19811f7 with the ir row removed: both pass; 1.80% VDD and 1.52% VSS
 bank_tree_slew60,tlb_bank,cts,1.1,-,6.1,-,-,-,tree aimed at 60 ps slew: latency 232.6-250.7 ps against 274.8-282.3 ps; not taken
 top_equiv_synth,tarpon_tlb,equiv,-,-,-,-,-,-,RTL against 1_synth.v with the synthesis stages readable: equivalent in 14 s
 top_equivalence,tarpon_tlb,equiv,-,-,-,-,-,-,RTL against 9_final.v with the box modules appended to the synthesis stages: equivalent in 17 s (undecided after 1084 s before)
