@@ -134,3 +134,4 @@ signoff_8946bb2,both,signoff,-46.6,-6214,0.0,0,0,19356,make signoff THREADS=8 RE
 equivalence_30f60ba,both,equivalence,-,-,-,-,-,-,make release-equivalence_tarpon_tlb release-equivalence_tlb_bank in the clone of that run pulled to 30f60ba (layouts unchanged): both pass (14 s and 6 s)
 ci_a669cd4,both,ci,-,-,-,-,-,-,make ci CI_CORES=3 in a clean clone of a669cd4 with an empty build folder beside the sign-off run: 15 of 15 steps pass in 1742 s; both layouts byte for byte those of signoff_8946bb2
 views_a669cd4,both,views,-,-,-,-,-,-,make views in that clone: 38 checks pass
+ci_fa65908,both,ci,-,-,-,-,-,-,make ci CI_CORES=8 in a clean clone of fa65908 with an empty build folder and an empty HOME: 15 of 15 steps pass in 1209 s; both layouts byte for byte those of signoff_8946bb2

@@ -27,8 +27,8 @@ equivalence ended undecided in that run; the equivalence script was
 corrected at a669cd4 (clock gates read as enables in its second step), and
 both levels' equivalence then passed on the same netlists. The other nine
 items pass. Later commits change only the equivalence script, the
-records, the documents and `signoff/pending`; CI on a clean clone of a669cd4
-rebuilt both layouts byte for byte. Release 1.0 (tag v1.0, layout of
+records, the documents and `signoff/pending`; CI on clean clones of a669cd4
+and fa65908 rebuilt both layouts byte for byte. Release 1.0 (tag v1.0, layout of
 c1b887f, top setup -83.1 ps and 32 pins over the slew limit) is recorded in
 `runs/signoff_levels.rst`.
 
@@ -82,7 +82,7 @@ project's own items of `make signoff`.
 | Bank routed netlist equal to RTL | proved | proved in 5 s, RTL to synthesis and synthesis to routed | same run; CI at a669cd4 |
 | Top routed netlist equal to RTL | proved | **undecided in the run** (second step, 36 gate copies); proved in 14 s on the same netlist with clock gates read as enables (a669cd4), register by register | same run; item rerun at 30f60ba; CI at a669cd4 |
 | Hand-off views checked against the layouts | pass | 38 of 38 | `make views` in the clean clone of a669cd4 below, whose layouts are those of 8946bb2 byte for byte |
-| CI on a clean checkout | about 30 minutes | 1,742 s, 15 of 15 steps pass | `make ci CI_CORES=3` in a clean clone of a669cd4 with an empty build folder, beside a sign-off run on 12 cores |
+| CI on a clean checkout | about 30 minutes | 1,209 s on 8 cores and 1,742 s on 3 beside a sign-off run, 15 of 15 steps pass | `make ci` in clean clones of fa65908 (`CI_CORES=8`) and a669cd4 (`CI_CORES=3`) with empty build folders |
 
 Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
 timing view (derated 10%) or on the specification's SRAM power figures. Run
