@@ -87,12 +87,15 @@ if {$markers ne ""} {
   set allowed [listed [list $level:routing $level:routing:*]]
   check router_drc [expr {$markers == 0 || $allowed}] "$markers markers[expr {$markers && $allowed ? ", listed in pending" : ""}]"
 }
-foreach {name kind} {setup_wns_ps setup shift_setup_wns_ps setup hold_wns_ps hold shift_hold_wns_ps hold} {
+# A slack figure is the worst over the corners of one kind and mode, so only a row that names
+# that kind and mode lists it. The whole slack check or a kind in every mode does not.
+foreach {name kind mode} {setup_wns_ps setup func shift_setup_wns_ps setup shift hold_wns_ps hold func
+    shift_hold_wns_ps hold shift} {
   set value [figure $name]
   if {$value eq ""} {
     continue
   }
-  set allowed [listed [list $level:slack $level:slack:$kind/* $level:slack:output_$kind/*]]
+  set allowed [listed [list $level:slack:$kind/$mode/* $level:slack:output_$kind/$mode/*]]
   check $name [expr {$value >= 0 || $allowed}] "$value ps[expr {$value < 0 && $allowed ? ", listed in pending" : ""}]"
 }
 exit [expr {$failures > 0}]
