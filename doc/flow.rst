@@ -583,6 +583,13 @@ stage again.
    * - ``unknown_start``
      - ``make unknown-start``
      - all four runs pass
+   * - ``four_banks``
+     - ``make bench-four-banks``, the workload run with four banks built in
+     - at least 2.6 hitting lookups a cycle, and the run passes
+   * - ``random_start``
+     - ``make bench-random-start``, the three reset runs from random register
+       contents at starts 1 to 12
+     - all 36 runs pass
    * - ``layout_checks``
      - ``make checks`` on the placed levels
      - every check passes
@@ -642,9 +649,10 @@ clean build folder it took 24 minutes on eight threads, 17 of them in the
 top's stages (13 in its detailed route); the run record has the stages.
 It fails on an unconstrained endpoint, an SDC line that matches
 nothing, an illegal macro, a supply pin on no net, an unrouted net, and on
-router markers or negative slack (setup or hold, either mode) that
-``signoff/pending`` does not list under the level's ``routing`` or ``slack``
-check. A level that stops before its final report fails too.
+router markers that ``signoff/pending`` does not list under the level's
+``routing`` check, and on negative slack (setup or hold, either mode) that it
+does not list under a ``slack`` item of the level naming that kind and mode
+(``tarpon_tlb:slack:setup/func/SS``, say). A level that stops before its final report fails too.
 
 ``make ci`` is the test command of the repository. It runs two lanes side by
 side: the sign-off command's bench, coverage and top mutant checks, and the
@@ -659,6 +667,5 @@ These run outside CI, because each takes longer than CI's half hour allows:
 the bank's mutants (25 minutes), the whole sign-off runs (31 minutes for the
 bank, about 2.5 hours for the top), flat timing (about 2 minutes a session),
 the summed IR drop (it reads both whole runs), the four-bank bench, the
-random-start reset runs and the protocol models. ``make signoff`` runs the
-whole sign-off runs, flat timing and the summed IR drop; the four-bank bench,
-the random-start reset runs and the models are run by their own targets.
+random-start reset runs and the protocol models. ``make signoff`` runs all of
+these but the models, which have their own target.

@@ -8,8 +8,8 @@ RELEASE_DRY :=
 RELEASE_BANK_RUN = $(if $(RELEASE_DRY),build/signoff/tlb_bank,$(RELEASE)/tlb_bank)
 RELEASE_TOP_RUN = $(if $(RELEASE_DRY),build/signoff/tarpon_tlb,$(RELEASE)/tarpon_tlb)
 
-OWN_ITEMS := flat_timing ir_sum scan_shift unknown_start layout_checks equivalence_tlb_bank \
-  equivalence_tarpon_tlb bank_utilization slvt_share channel_widths clock_levels
+OWN_ITEMS := flat_timing ir_sum scan_shift unknown_start four_banks random_start layout_checks \
+  equivalence_tlb_bank equivalence_tarpon_tlb bank_utilization slvt_share channel_widths clock_levels
 RELEASE_ITEMS = $(if $(RELEASE_DRY),,layouts signoff_tlb_bank signoff_tarpon_tlb) $(OWN_ITEMS)
 
 # Once the layouts stand, no item may build them again, so that every item judges the layouts
@@ -113,6 +113,21 @@ RUN_unknown_start = $(ITEM_MAKE) unknown-start SCAN=$(RELEASE)/scan UNKNOWN=$(RE
 FIGURE_unknown_start = awk '/: exit [0-9]+, [0-9]+ s$$/ { runs++; if ($$3 == "0,") passed++ } \
   END { if (runs) printf "%s %d of %d runs pass (routed netlist and RTL of each level)\n", \
           passed == 2 * $(words $(LEVELS)) ? "PASS" : "FAIL", passed, 2 * $(words $(LEVELS)) }' $$log
+
+# BENCH TARGETS
+# Hitting lookups a cycle with four banks built in, and the reset runs from random register
+# contents, on the RTL.
+RUN_four_banks = $(ITEM_MAKE) bench-four-banks
+FIGURE_four_banks = awk '/^FIGURE hit_lookups_per_cycle / { figure = $$3 } /^pass four_banks_workload / { passed = 1 } \
+  END { if (figure != "") printf "%s %s hitting lookups a cycle at four banks (target %s)\n", \
+          (passed && figure + 0 >= $(FOUR_BANK_LOOKUPS)) ? "PASS" : "FAIL", figure, "$(FOUR_BANK_LOOKUPS)" }' $$log
+
+RUN_random_start = $(ITEM_MAKE) bench-random-start
+FIGURE_random_start = awk '/^pass random_start_/ { passed++ } /^FAIL random_start_/ { failed++; names = names (failed > 1 ? ", " : "") $$2 } \
+  END { if (passed + failed) printf "%s %d of %d reset runs from random starts pass (starts %s)%s\n", \
+          failed || passed != $(words $(foreach start,$(TB_RANDOM_STARTS),$(TB_RESET_TESTS))) ? "FAIL" : "PASS", \
+          passed, $(words $(foreach start,$(TB_RANDOM_STARTS),$(TB_RESET_TESTS))), \
+          "$(firstword $(TB_RANDOM_STARTS)) to $(lastword $(TB_RANDOM_STARTS))", failed ? ", failed: " names : "" }' $$log
 
 # LAYOUT CHECKS
 # The placed levels against the floorplan and scan targets, as in CI.

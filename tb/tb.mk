@@ -9,7 +9,8 @@ TB_DEPENDS := $(TB_MODELS) $(TB_FILES) tb/tarpon_tb_runs.svh
 TB_RTL ?= rtl/tarpon_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/bank/*.sv rtl/top/*.sv rtl/walker/*.sv rtl/control/*.sv)) \
           $(filter-out rtl/tarpon_pkg.sv,$(wildcard rtl/*.sv))
 TB_TESTS := workload latency runs invalidate exhaust faults handshake reset_core reset_apb reset_both apb replacement
-TB_RANDOM_STARTS := 1 2 3
+TB_RANDOM_STARTS := 1 2 3 4 5 6 7 8 9 10 11 12
+FOUR_BANK_LOOKUPS := 2.6
 
 # Verilator, as the sign-off bench builds it
 TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -58,7 +59,7 @@ bench-four-banks: $(TB_BUILD)/four/$(TB_TOP)
 	@rm -f $(TB_BUILD)/failed
 	$(call tb_run,$(TB_BUILD)/four/$(TB_TOP),workload,four_banks_workload)
 	@if [ -f $(TB_BUILD)/failed ]; then exit 1; fi
-	@awk '/^FIGURE hit_lookups_per_cycle/ { found = 1; if ($$3 < 2.6) { print "four banks: " $$3 " lookups a cycle, below 2.6"; exit 1 } } \
+	@awk '/^FIGURE hit_lookups_per_cycle/ { found = 1; if ($$3 < $(FOUR_BANK_LOOKUPS)) { print "four banks: " $$3 " lookups a cycle, below $(FOUR_BANK_LOOKUPS)"; exit 1 } } \
 	  END { if (!found) { print "no throughput figure"; exit 1 } }' $(TB_BUILD)/logs/four_banks_workload.log
 	@echo "1 passed, 0 failed"
 
