@@ -59,9 +59,9 @@ the run or check that covers it has passed.
        hash, credit compare, counter update and a hold of about 1,100
        registers follow in the same cycle, about 760 ps before OCV.
      - high
-     - Each lane's bank is hashed at the request register. The launch waits
-       on a flag registered a cycle earlier, and stall and recirculation come
-       from registered state. If placed timing still misses, the credit check
+     - The bank is formed from the leader's cluster in the coalescer. The
+       launch waits on a flag registered a cycle earlier, and stall and
+       recirculation come from registered state. If placed timing still misses, the credit check
        takes the spare stage and the latency becomes 11.
      - placed timing of the top at SS, then sign-off slack
      - open: the routed top misses setup by 125.9 ps at SS, at the SM ports and

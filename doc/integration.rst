@@ -12,9 +12,12 @@ specification*.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.35 GHz (740.74 ps). ``pclk`` runs at 200 MHz and is
-asynchronous to ``clk``. Both must run while either reset is asserted. In
-shift mode the tester drives both at 250 MHz (4 ns).
+``clk`` runs at 1.35 GHz (740.74 ps). ``pclk`` is timed at 200 MHz (5 ns).
+``pclk`` may have any period of 5 ns or longer, in any phase relation to
+``clk``. Both clocks must run while either reset is asserted. Outside a reset
+either clock may stop while no transfer is under way on its own ports, and an
+APB access waits while ``clk`` is stopped. In shift mode the tester drives
+both at 250 MHz (4 ns).
 
 Both resets are active low and asynchronous at the pins, and each is
 synchronized inside the unit into both clock domains.
@@ -28,16 +31,19 @@ synchronized inside the unit into both clock domains.
      - Ports during the reset
    * - ``rst_n``
      - 64 ``clk`` and 16 ``pclk`` cycles (80 ns at the nominal periods)
-     - every lookup, walk, response, cache entry and page-table base, and
-       both halves of the register crossing
+     - every lookup, walk, response and cache entry, and both halves of the
+       register crossing. IV_CLUSTER and every PT_BASE read 0.
      - ``sm_req_ready`` low from the fourth ``clk`` edge after ``rst_n``
-       falls until at least three cycles after the synchronized reset ends.
-       ``sm_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` low. An APB
-       transfer ends with ``apb_pslverr`` and no effect.
+       falls until at least the eighth ``clk`` edge after ``rst_n`` rises.
+       ``sm_rsp_valid`` is sampled low from the fourth ``clk`` edge after
+       ``rst_n`` falls. A response taken at the three edges before is a valid
+       answer. ``axi_arvalid`` and ``axi_rready`` low. An APB transfer ends
+       with ``apb_pslverr`` and no effect.
    * - ``presetn``
      - the same
-     - the APB registers and both halves of the register crossing.
-       Translation, walks and a running invalidation go on.
+     - the APB port and both halves of the register crossing. PT_BASE and
+       IV_CLUSTER keep their values. Translation, walks and a running
+       invalidation go on.
      - ``apb_pready`` low. A write cut by the reset takes full effect or
        none.
 
@@ -48,8 +54,8 @@ reset pipeline to the banks and the return to zero of the APB handshake.
   them in either order. Either reset may later be asserted alone at any time.
 - Requests taken at the three ``clk`` edges before ``sm_req_ready`` goes low
   are dropped without a response.
-- After a core reset every page-table base reads as not valid. Software must
-  program them again before the SM sends traffic for those contexts.
+- Software must program every PT_BASE again after a core reset, before the
+  SM sends traffic for those contexts.
 - Assert a reset after scan shifting and before function mode.
 
 The walk port's subordinate must be reset with ``rst_n``. It must be in reset
@@ -69,8 +75,8 @@ SM obligations
   cycle.
 - Fault a store to a page answered with fault 1 and a non-zero bitmap, which
   is a read-only translation.
-- Reissue every request that was outstanding at a core reset. The unit
-  drops them without a response.
+- Reissue every request that still has an unanswered lane after the fourth
+  ``clk`` edge of a core reset.
 - Size the load-store queue for the hit latency of 10 cycles, bound 11, for a
   request of at most four clusters. Each further group of four clusters adds
   four cycles.
@@ -154,9 +160,11 @@ less the budget and the 22 ps setup uncertainty.
   clock, and 5% OCV on cells and nets (10% on the SRAMs).
 - Inputs are assumed driven by ``BUFx2_ASAP7_75t_L``, and every output drives
   5 fF.
-- Every SM input goes straight into a flop and every SM output comes straight
-  from a flop, so the neighbour's load-store pipeline keeps the rest of the
-  cycle.
+- Every SM input but ``sm_rsp_ready`` goes straight into a flop, and every SM
+  output comes straight from a flop, so the neighbour's load-store pipeline
+  keeps the rest of the cycle. ``sm_rsp_ready`` selects the next value of the
+  output register and its ready toggles through a buffer tree and one
+  multiplexer.
 - Paths between ``clk`` and ``pclk`` inside the unit are bounded to 740 ps
   and have no hold check, since they pass through the register handshake.
 

@@ -36,27 +36,32 @@ Clocks and resets
      - Core reset, active low, asynchronous at the pin. It is synchronized to
        ``clk`` and acts on every core register synchronously.
    * - ``pclk``
-     - APB clock, 5 ns, asynchronous to ``clk``.
+     - APB clock, asynchronous to ``clk``, timed at 5 ns.
    * - ``presetn``
      - APB reset, active low, asynchronous at the pin, synchronized to ``pclk``.
 
-Both clocks must run while either reset is asserted. Each reset must stay
-asserted for at least 64 ``clk`` cycles and 16 ``pclk`` cycles (80 ns at the
-nominal periods). That covers the two-stage synchronizers in both domains, the
+``pclk`` may have any period of 5 ns or longer, in any phase relation to
+``clk``. Both clocks must run while either reset is asserted. Outside a reset
+either clock may stop while no transfer is under way on its own ports, and an
+APB access waits while ``clk`` is stopped. Each reset must stay asserted for
+at least 64 ``clk`` cycles and 16 ``pclk`` cycles (80 ns at the nominal
+periods). That covers the two-stage synchronizers in both domains, the
 two-stage reset pipeline to the banks, and the return to zero of the APB
 handshake.
 
 A core reset (``rst_n`` alone) has these effects:
 
 - Every lookup, pending walk, queued response and upper-level cache entry is
-  lost, and every translation cache entry becomes invalid. The page-table
-  bases become unwritten, so a context must be programmed again before it can
+  lost, and every translation cache entry becomes invalid. IV_CLUSTER and
+  every PT_BASE read 0, so a context must be programmed again before it can
   translate.
 - ``sm_req_ready`` is sampled low from the fourth ``clk`` edge after ``rst_n``
   falls, which is also the first edge at which the request and skid registers
-  are held in reset, until at least three cycles after the synchronized reset
-  ends. Requests taken at the three edges before are dropped
-  without a response. ``sm_rsp_valid`` is zero during the reset.
+  are held in reset, until at least the eighth ``clk`` edge after ``rst_n``
+  rises. Requests taken at the three edges before are dropped without a
+  response.
+- ``sm_rsp_valid`` is sampled low from the fourth ``clk`` edge after ``rst_n``
+  falls. A response taken at the three edges before is a valid answer.
 - ``axi_arvalid`` and ``axi_rready`` are low during the reset. The walk port's
   subordinate must be reset by the same ``rst_n``, because read data still owed
   to a walk from before the reset would otherwise reach a new walk with the
@@ -68,7 +73,8 @@ An APB reset (``presetn`` alone) clears the APB side of the crossing and is
 synchronized into the core domain, where it clears the core side. A write
 whose transfer is cut by ``presetn`` either takes full effect or none; the
 order is free, but a partial or zero write never happens. Translation and
-walks go on undisturbed. ``apb_pready`` is low during the reset.
+walks go on undisturbed, and PT_BASE and IV_CLUSTER keep their values.
+``apb_pready`` is low during the reset.
 
 SM request port
 ---------------
@@ -199,7 +205,13 @@ Latency counts from the edge at which a request is taken to the edge at which
 the SM takes the response. With no conflicts and ``sm_rsp_ready`` held high,
 a lookup that hits, in a request whose active lanes touch at most four
 clusters, is answered with a latency of exactly 10 cycles at every bank.
-The bound is 11.
+The bound is 11. Any of these is a conflict and delays the hit: another
+lookup ahead of it goes to the same bank (two clusters of one warp in one bank
+included), a fill waits in, or is installed or replayed by, its bank, the
+pending-walk table or waiting memory of its bank is full, responses are ahead
+of it for the port or ``sm_rsp_ready`` is low, BUSY is set, a launch waits for
+lookup credits, or an earlier warp takes a further pass through the coalescer.
+A pending walk in the bank and misses in the same request are no conflict.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +236,8 @@ The bound is 11.
      - the SM takes the response
 
 A request whose active lanes touch more than four clusters passes the
-coalescer again for each further group of four. Each pass adds four cycles,
+coalescer again for each further group of four. Clusters are taken four a
+pass, in order of their lowest active lane. Each pass adds four cycles,
 so the fifth to eighth clusters are answered at 14 cycles, and so on.
 
 Throughput: on random clusters, four per request, with ``sm_rsp_ready``
@@ -361,8 +374,9 @@ The walk port is an AXI4 read manager with 256-bit data, on ``clk``.
      - 1
      - last beat of the burst
 
-- An upper-level entry is read as the aligned 32-byte beat that contains it.
-  The entry is ``axi_rdata[64k+63:64k]`` with k = address bits [4:3].
+- An upper-level entry is read as the aligned 32-byte beat that contains it,
+  at that beat's address. The entry is ``axi_rdata[64k+63:64k]`` with k = bits
+  [4:3] of the entry's address.
 - A leaf line is read as two beats from its 64-byte aligned address. The
   first beat holds the entries of pages 0 to 3, the second those of 4 to 7.
 - At most one read is outstanding for each ID, so at most 16 in all. Beats of
@@ -371,11 +385,11 @@ The walk port is an AXI4 read manager with 256-bit data, on ``clk``.
   ``axi_arready``.
 
 The walker keeps two direct-mapped caches of 128 entries, tagged with the
-context: one of level-3 entries (the level-2 table base, keyed by VA[47:30])
-and one of level-2 entries (the leaf table base, keyed by VA[29:21] and
-above). A walk that hits the level-2 cache reads only the leaf line. The
-caches are filled as each valid level-3 or level-2 entry arrives and are
-flushed by every invalidation.
+context and indexed by VA[36:30] and VA[27:21]: one of level-3 entries (the
+level-2 table base, keyed by VA[47:30]) and one of level-2 entries (the leaf
+table base, keyed by VA[29:21] and above). A walk that hits the level-2 cache
+reads only the leaf line. The caches are filled as each valid level-3 or
+level-2 entry arrives and are flushed by every invalidation.
 They are not kept coherent with memory or with the page-table base registers:
 software must invalidate after it changes a page-table entry or a base.
 
@@ -401,7 +415,8 @@ for an access while the core is in reset, and for the cases named below.
    * - 0x004
      - INVALIDATE
      - write
-     - [1:0] KIND (1 all, 2 context, 3 cluster), [13:8] CTX
+     - [1:0] KIND (1 all, 2 context, 3 cluster), [13:8] CTX, the context of
+       kinds 2 and 3
    * - 0x008
      - IV_CLUSTER_LO
      - read, write
@@ -418,7 +433,8 @@ for an access while the core is in reset, and for the cases named below.
 
 - A write to INVALIDATE with KIND 0, or while BUSY is set, gets
   ``apb_pslverr`` and starts nothing. Reading it returns 0.
-- A write to STATUS gets ``apb_pslverr``. Unused bits read as 0.
+- A write to STATUS gets ``apb_pslverr``. Unused bits read as 0. A write
+  ignores unused bits and VALID.
 
 Invalidation
 ------------
@@ -429,7 +445,7 @@ warps, one each in the request register, the skid register and leader stages
 0 to 2, before ``sm_req_ready`` falls. Every lookup
 launched before the command is answered, every walk finishes, and only then
 do the banks clear the matching entries (all, those of one context, or that of
-one cluster and context 0 to 63). The walker then flushes both caches. BUSY
+one cluster in one context). The walker then flushes both caches. BUSY
 clears once the whole response path, from the bank response registers to the
 output register, is empty after the last bank has finished and the caches are
 flushed. So every response formed before or during the drain has been taken

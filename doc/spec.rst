@@ -458,15 +458,13 @@ The spare stage has two possible uses, and only one can be taken:
   that the farthest pair cannot be reached in one cycle,
 - a stage of its own for the credit check, if placed timing misses at edge 4.
 
-Either makes the latency 11. The budgets below leave 48 ps on the lookup hop
-by estimate, and the plan does not count on the spare stage.
+Either makes the latency 11. The plan does not count on the spare stage.
 
 Each leader stage is a priority pick of the first remaining lane, a 32-to-1
 mux of its 33 cluster bits and 32 equality compares. It is the longest logic
 in the design, about 770 ps at LVT by hand estimate. Its cone needs SLVT and
-is placed first. To keep edge 4 to a leader stage alone, each lane's bank
-is hashed in the request stage and carried with its cluster, and the launch
-waits on a flag registered a cycle earlier. The recirculation select is
+is placed first. To keep edge 4 to a leader stage alone, the launch waits on
+a flag registered a cycle earlier. The recirculation select is
 duplicated for each of the four lane groups.
 
 Issue and throughput
@@ -707,23 +705,25 @@ transfer half done.
    * - ``rst_n`` alone
      - The control block synchronizes it. The top units reset after two
        ``clk`` edges and the banks two cycles later through the reset
-       pipeline on the spine. Every lookup, walk, response, cache entry and
-       page-table base is lost. The APB half of the crossing is cleared
-       through its synchronizer, and the APB block answers a transfer with
-       ``apb_pslverr`` and no effect until the core is out of reset.
+       pipeline on the spine. Every lookup, walk, response and cache entry is
+       lost. IV_CLUSTER and every PT_BASE read 0. The APB half of the
+       crossing is cleared through its synchronizer, and the APB block
+       answers a transfer with ``apb_pslverr`` and no effect until the core
+       is out of reset.
        ``sm_req_ready`` stays low until every bank is out of reset.
    * - ``presetn`` alone
-     - The APB registers and the APB half of the crossing reset, and the core
-       half is cleared through its synchronizer. Translation, walks and an
-       invalidation already running go on. A write cut by the reset takes full
-       effect or none.
+     - The APB port and the APB half of the crossing reset, and the core half
+       is cleared through its synchronizer. PT_BASE and IV_CLUSTER keep their
+       values. Translation, walks and an invalidation already running go on.
+       A write cut by the reset takes full effect or none.
    * - both
      - Both of the above. Their order is free.
 
 No port accepts a transfer while the logic behind it is in reset:
-``sm_req_ready``, ``sm_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low
-during a core reset, and ``apb_pready`` is low during an APB reset. A bank in
-reset pulses no credit, and the top's credit counters reset with it.
+``sm_req_ready``, ``axi_arvalid`` and ``axi_rready`` are low during a core
+reset, ``sm_rsp_valid`` is low once the reset reaches the output register, and
+``apb_pready`` is low during an APB reset. A bank in reset pulses no credit,
+and the top's credit counters reset with it.
 
 The deepest thing a reset must clear is four ``clk`` cycles in the core
 (two-stage synchronizer and two-stage reset pipeline to the banks) and three
@@ -1049,22 +1049,17 @@ and late on cells and nets and 10% on the SRAMs.
      - tester, 4 ns
      - 1 ns
      - 2,978 ps
-   * - bank, lookups (from the spine root) and reset (from the reset
-       pipeline in the spine)
+   * - bank, every spine input and output (``lk_*``, ``rs_*``, ``wk_*``,
+       ``fl_*``, ``iv_*``)
      - ``clk``
-     - 350 ps in
-     - 368.7 ps
-   * - bank, other inputs (fills, invalidation, ``rs_credit``, ``wk_credit``)
+     - 540 ps
+     - 178.7 ps
+   * - bank, ``rst_n``
      - ``clk``
-     - 420 ps in
-     - 298.7 ps
-   * - bank, every output
-     - ``clk``
-     - 420 ps out
-     - 298.7 ps
+     - 200 ps in
+     - 518.7 ps
 
-Every SM input goes straight into a flop through one buffer, and every SM
-output comes straight from a flop. The tightest SM input is ``sm_rsp_ready``,
+The tightest SM input is ``sm_rsp_ready``,
 which selects the next value of the output register and its ready toggles
 (about 300 register inputs) through a buffer tree and one multiplexer. The raw
 ``axi_arready`` enters only the next state of ``axi_arvalid`` and of the
@@ -1134,20 +1129,15 @@ on M7 until placed timing replaces them.
      - 289
      - 287
 
-The budgets split each path at the bank pin:
-
-- For lookups, the top reaches the pin at 302 ps against the 350 ps budget
-  (48 ps margin). The bank then has 368.7 ps for about 67 ps of work.
-- For the band's inputs, the top reaches the pin at 365 ps against 420 ps
-  (55 ps margin). The bank has 298.7 ps for about 67 ps.
-- For the bank's outputs, the bank reaches the pin at 137 ps against its
-  298.7 ps, and the top needs about 296 ps of its 420 ps after the pin.
-
-The top's side of the spine is the tight part, which is why the bank gets
-only a buffer between each pin and its register. A bank of 125 um puts the
-farthest pin 0.55 mm from the root and 0.57 mm from the band, which leaves
-33 ps on the lookups and 36 ps on the band's inputs. The minimum budgets are
-zero, so the bank repairs hold on its own side of each pin.
+The bank rows of the budget table split each path at the bank pin. Every
+spine bus gets a whole spine run on the top's side, from a band's register to
+the far pair, and the bank keeps the rest of the cycle behind each input and
+before each output. The top's last reset stage stands beside each pair, which
+leaves the bank most of the cycle to spread ``rst_n`` to its flops
+(*Layout flow*, "Port budgets"). The top's side of the spine is the tight
+part, which is why the bank gets only a buffer between each pin and its
+register. The minimum budgets are zero, so the bank repairs hold on its own
+side of each pin.
 
 Inside the bank, the SRAM read at edge 6 leaves 740.7 - 22 - 240 - 25 = 454
 ps, less OCV, for the tag and context compare, the run and page check, the
