@@ -53,7 +53,7 @@ the run or check that covers it has passed.
        credit loops of 8 cycles.
      - throughput cycle model, ``+test=workload`` (FIGURE
        hit_lookups_per_cycle), ``make bench-four-banks``
-     - passed: 3.983 at 8 banks, 3.327 at 4
+     - passed: 3.983 at 8 banks, 3.327 at 4 (run ``signoff_bc05fe2``)
    * - R4
      - Leader 3's pick and mux reach the cluster at about 350 ps, and the
        hash, credit compare, counter update and a hold of about 1,100
@@ -64,8 +64,10 @@ the run or check that covers it has passed.
        recirculation come from registered state. If placed timing still misses, the credit check
        takes the spare stage and the latency becomes 11.
      - placed timing of the top at SS, then sign-off slack
-     - open: the routed top misses setup by 125.9 ps at SS, at the SM ports and
-       the coalescer's stage 0 (``runs/signoff_levels.rst``)
+     - open: the routed top misses setup by 46.6 ps at SS (run
+       ``signoff_bc05fe2``), led by ``sm_rsp_ready``; the coalescer's stage
+       1 into stage 2 misses by 24.6 ps on the same layout (run
+       ``signoff_8946bb2``, ``runs/signoff_levels.rst``)
    * - R5
      - A warp touching five clusters in five banks has its fifth cluster
        answered at 14 cycles, beyond the bound.
@@ -318,8 +320,8 @@ the run or check that covers it has passed.
      - A core reset drops the request in every state of the APB port.
      - ``make bench-random-start`` (every reset run from random starts, each
        with its own bench seed)
-     - passed: 30 of 30 runs over random starts 2 and 4 to 12; 2 of 6 failed
-       without the fix
+     - passed: 36 of 36 runs over random starts 1 to 12 (``random_start``
+       item, run ``signoff_bc05fe2``); 2 of 6 failed without the fix
    * - C1
      - The SM port budgets count from a reference register at the mean clock
        arrival with the late derate to the capturing register with the

@@ -504,11 +504,12 @@ these depths is in ``model/``. Its figures are to come from that model.
    * - 8
      - 3.4
      - no run record (``make refmodel``)
-     - 3.983 (``+test=workload``, run ``top_whole2`` at 19811f7)
+     - 3.983 (``+test=workload``, run ``signoff_bc05fe2``)
    * - 4
      - 2.6
      - no run record (``make refmodel``)
-     - no run record (``make bench-four-banks``)
+     - 3.327 (``four_banks`` item of ``make signoff``, run
+       ``signoff_bc05fe2``)
 
 Miss, fill and replay
 ---------------------

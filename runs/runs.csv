@@ -135,3 +135,7 @@ equivalence_30f60ba,both,equivalence,-,-,-,-,-,-,make release-equivalence_tarpon
 ci_a669cd4,both,ci,-,-,-,-,-,-,make ci CI_CORES=3 in a clean clone of a669cd4 with an empty build folder beside the sign-off run: 15 of 15 steps pass in 1742 s; both layouts byte for byte those of signoff_8946bb2
 views_a669cd4,both,views,-,-,-,-,-,-,make views in that clone: 38 checks pass
 ci_fa65908,both,ci,-,-,-,-,-,-,make ci CI_CORES=8 in a clean clone of fa65908 with an empty build folder and an empty HOME: 15 of 15 steps pass in 1209 s; both layouts byte for byte those of signoff_8946bb2
+pending_slack_items,both,flow check,-40.1,-,6.8,-,0,-,flow check at 84d68d1 with the top's row narrowed to setup/func/SS: a made-up report (setup -40.1; hold -25.0; shift hold -30.0) fails both hold figures (exit 1); the layouts built at bc05fe2 pass both levels (runs/pending_slack_items.rst)
+bench_items_a7aed48,tarpon_tlb,bench,-,-,-,-,-,-,make release-four_banks release-random_start at a7aed48 (RTL of d424c59): 3.327 hitting lookups a cycle at four banks; 36 of 36 reset runs from random starts 1 to 12 pass (runs/bench_targets.rst)
+signoff_bc05fe2,both,signoff,-46.6,-6214,0.0,0,0,19356,make signoff THREADS=8 RELEASE_CORES=12 in a fresh clone of bc05fe2 with an empty build folder (16848 s): layouts byte for byte those of signoff_8946bb2; bank SIGNOFF PASS 27; top SIGNOFF OPEN 27 pass (open item setup/func/SS -46.6 ps; other slack items pass); lock not applicable in the clone and passing on its own; flat -37.5/-1.2 ps; 12 of 13 own items pass with four_banks 3.327 and random_start 36 of 36
+ci_bc05fe2,both,ci,-,-,-,-,-,-,.ci/run with CI_CORES=6 and an empty HOME in a clean clone of bc05fe2 with an empty build folder beside the sign-off run's timing audit: 15 of 15 steps pass in 2055 s; both layouts byte for byte those of signoff_8946bb2; top flow check -40.1 ps listed under setup/func/SS

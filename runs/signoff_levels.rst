@@ -714,3 +714,46 @@ register at 354.5 ps, where the top alone passes.
 
 ``make views`` in the clean clone of a669cd4, whose layouts are those of
 this run byte for byte, passed its 38 checks.
+
+Release run at bc05fe2: make signoff from a clean clone (signoff_bc05fe2)
+-------------------------------------------------------------------------
+
+``make signoff THREADS=8 RELEASE_CORES=12`` in a fresh clone of bc05fe2 with
+an empty build folder, 16,848 s (4 hours 41 minutes, the top's timing audit
+alone about 2 hours, with CI running beside it for 34 minutes). Since
+8946bb2 the RTL, constraints and flow are unchanged: the top's pending row
+names setup in func at SS alone, and ``make signoff`` has the items
+``four_banks`` and ``random_start``. Both final DEF files came out byte for
+byte as in ``signoff_8946bb2``, and every figure that the runs record in
+``runs/signoff.csv`` is the same::
+
+   PASS layouts: both levels built to GDS, ECO rounds included
+   PASS signoff_tlb_bank: SIGNOFF PASS tlb_bank: 27 passed
+   FAIL signoff_tarpon_tlb: SIGNOFF OPEN tarpon_tlb (not signed off): 27 passed; open: slack
+   FAIL flat_timing: worst setup -37.5 ps (func SS), worst hold -1.2 ps (func FF), 4 sessions
+   PASS ir_sum: bank + top per rail: VDD 0.440 + 1.789 = 2.229 %, VSS 0.431 + 1.501 = 1.933 % (limit 3 %)
+   PASS scan_shift: 37 chains at 2 levels, 2368 bits checked, 0 unknown, 0 wrong
+   PASS unknown_start: 4 of 4 runs pass (routed netlist and RTL of each level)
+   PASS four_banks: 3.327 hitting lookups a cycle at four banks (target 2.6)
+   PASS random_start: 36 of 36 reset runs from random starts pass (starts 1 to 12)
+   PASS layout_checks: 26 of 26 checks pass
+   PASS equivalence_tlb_bank: tlb_bank equivalence exit 0 after 13 s
+   PASS equivalence_tarpon_tlb: tarpon_tlb equivalence exit 0 after 32 s
+   PASS bank_utilization: 62.2% (target 62%, held to 60 to 64)
+   PASS slvt_share: tlb_bank 4.6%, tarpon_tlb 21.9% (limit 35%)
+   PASS channel_widths: 10 channels, widest 10.80 um, 0 cells in them, 0 failed (limit 12 um)
+   PASS clock_levels: SS insertion 446.4 ps, spread 40.8 ps (-17.8/+23.0 about the mean), banks 175.7 to 176.2 ps from their pins; FF insertion 324.3 ps, spread 31.1 ps (-16.2/+14.9 about the mean), banks 117.4 to 117.8 ps from their pins; limit 37.0 ps from the mean
+   signoff: 14 passed, 2 failed, 16848 s
+
+The clone had no copy of the locked limits beside it, so the lock check was
+not applicable at both levels (27 checks each, against 28 with lock in
+``signoff_8946bb2``). ``signoff run --only lock`` at bc05fe2, beside the
+locked limits, passes at both levels. The top's slack check::
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.046589 ns (at least 0), sm_rsp_ready to u_merge.ready_toggle_q[6]$_DFF_P_/D; 557 of 51431 endpoints miss, by 6.214 ns in all [open: ...]
+   SIGNOFF OPEN tarpon_tlb (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every other slack item passes, hold at FF by 0.011 ps as before. The flat
+figures by path group are those of ``signoff_8946bb2`` to the tenth of a
+picosecond.

@@ -12,46 +12,44 @@ invalidations over APB.
 ![Routed top, four bank pairs along the spine](doc/layout_top.png)
 
 The picture is the routed top (`tarpon_tlb`) with the bank abstract eight
-times, layout of commit 8946bb2.
+times, layout of commit 8946bb2, which bc05fe2 rebuilds byte for byte.
 
 **The design is not signed off.** Its latest sign-off is `make signoff` from
-a fresh clone of commit 8946bb2 with an empty build folder (run
-`signoff_8946bb2`, 2 hours 23 minutes), which built both levels to GDS; the
-bank's layout came out byte for byte that of 52adfeb. The bank `tlb_bank` is
-signed off: SIGNOFF PASS with 28 checks. The top ends SIGNOFF OPEN with 28
-checks passing and one open, slack: setup -46.6 ps at SS on 557 endpoints
-(TT is met), listed in `signoff/pending`. Hold passes at every corner, by
-0.011 ps at FF, which is a thin margin. Of the project's own items, flat
-timing fails (setup -37.5 ps at SS, hold -1.2 ps at FF), and the top's
-equivalence ended undecided in that run; the equivalence script was
-corrected at a669cd4 (clock gates read as enables in its second step), and
-both levels' equivalence then passed on the same netlists. The other nine
-items pass. Later commits change only the equivalence script, the
-records, the documents and `signoff/pending`; CI on clean clones of a669cd4
-and fa65908 rebuilt both layouts byte for byte. Release 1.0 (tag v1.0, layout of
+a fresh clone of commit bc05fe2 with an empty build folder (run
+`signoff_bc05fe2`, 4 hours 41 minutes), which built both levels to GDS byte for byte
+as at 8946bb2. The bank `tlb_bank` is signed off: SIGNOFF PASS with 27
+checks. The top ends SIGNOFF OPEN with 27 checks passing and one open item,
+`slack:setup/func/SS`: setup -46.6 ps at SS on 557 endpoints (TT is met),
+listed in `signoff/pending`. Hold passes at every corner, by 0.011 ps at FF,
+which is a thin margin. In the clone the lock check had no copy of the locked
+limits beside it and was not applicable; run on its own at bc05fe2 it passes
+at both levels. Of the project's own items, flat timing fails (setup -37.5 ps
+at SS, hold -1.2 ps at FF) and the other twelve pass, the four-bank
+throughput and the reset runs from random starts among them. Later commits
+change only the records and the documents. Release 1.0 (tag v1.0, layout of
 c1b887f, top setup -83.1 ps and 32 pins over the slew limit) is recorded in
 `runs/signoff_levels.rst`.
 
 ## Targets and results
 
-Figures come from the run `signoff_8946bb2` unless another run is named:
+Figures come from the run `signoff_bc05fe2` unless another run is named:
 the sign-off command (`signoff run`, whole or `--only` as named) or the
 project's own items of `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `signoff_8946bb2` |
-| Hitting lookups a cycle, 4 banks | at least 2.6 | 3.327 | `make bench-four-banks` at f9d618d |
-| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `signoff_8946bb2` |
+| Hitting lookups a cycle, 8 banks | at least 3.4 | 3.983 | bench `+test=workload`, `signoff_bc05fe2` |
+| Hitting lookups a cycle, 4 banks | at least 2.6 | 3.327 | same run, `four_banks` item |
+| Hit latency, every bank, warps of four clusters | at most 11 cycles | 10 | bench `+test=latency`, `signoff_bc05fe2` |
 | Hit latency, recirculated warp (five to eight clusters) | 4 more a pass | 14 | same run |
 | Bench runs passing (top) | 12 of 12 | 12 of 12 | same run |
-| Reset runs from random starts | all pass | 30 of 30 (starts 2, 4 to 12) | `make bench-random-start` at 61060f8 |
-| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `signoff_8946bb2` |
-| Coverage, top | 90% of lines and branches | 99.80% lines, 99.41% branches | `signoff_8946bb2` |
-| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `signoff_8946bb2` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff_8946bb2` (survivors 5 and 105 have no effect at the ports) |
-| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `signoff_8946bb2` |
-| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `signoff_8946bb2` |
+| Reset runs from random starts | all pass | 36 of 36 (starts 1 to 12) | same run, `random_start` item |
+| Coverage, bank | 90% of lines and branches | 99.31% lines, 99.27% branches | `signoff_bc05fe2` |
+| Coverage, top | 90% of lines and branches | 99.80% lines, 99.41% branches | `signoff_bc05fe2` |
+| Mutants caught, bank | 85% of 30, 70% of 20 in control | 93.3%, 95% | `signoff_bc05fe2` (survivors 4, 10 and 92 have no effect at the ports, `runs/mutant_survivors.rst`) |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 96.7%, 95% | `signoff_bc05fe2` (survivors 5 and 105 have no effect at the ports) |
+| Gate-level runs, top, synthesized and routed netlists | 24 of 24 | 24 of 24 | `signoff_bc05fe2` |
+| Bank setup slack, SS, extracted, 5% OCV | at least 0 | +6.3 ps (estimate, SRAM typical view) | `signoff_bc05fe2` |
 | Bank hold slack, FF | at least 0 | +4.9 ps | same run |
 | Bank utilization | 62% | 62.2% | same run |
 | Bank die area | at most 16,900 um2 | 16,796 um2 | same run, goals check |
@@ -79,10 +77,10 @@ project's own items of `make signoff`.
 | Flat timing across both levels | closes in every mode | **func setup -37.5 ps at SS, hold -1.2 ps at FF**, the top's own `sm_rsp_ready` paths; out of the banks -17.2 ps; shift setup passes | same run, `flat_timing` item |
 | Scan shift through every chain, routed netlists | passes | 37 chains at two levels, 2,368 bits, all pass | same run, `scan_shift` item |
 | No control output unknown after reset, from X | passes | passes, both levels, RTL and routed netlists | same run, `unknown_start` item |
-| Bank routed netlist equal to RTL | proved | proved in 5 s, RTL to synthesis and synthesis to routed | same run; CI at a669cd4 |
-| Top routed netlist equal to RTL | proved | **undecided in the run** (second step, 36 gate copies); proved in 14 s on the same netlist with clock gates read as enables (a669cd4), register by register | same run; item rerun at 30f60ba; CI at a669cd4 |
-| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` in the clean clone of a669cd4 below, whose layouts are those of 8946bb2 byte for byte |
-| CI on a clean checkout | about 30 minutes | 1,209 s on 8 cores and 1,742 s on 3 beside a sign-off run, 15 of 15 steps pass | `make ci` in clean clones of fa65908 (`CI_CORES=8`) and a669cd4 (`CI_CORES=3`) with empty build folders |
+| Bank routed netlist equal to RTL | proved | proved in 13 s, RTL to synthesis and synthesis to routed | same run, `equivalence_tlb_bank` item; CI at bc05fe2 |
+| Top routed netlist equal to RTL | proved | proved in 32 s, register by register, clock gates read as enables in the second step | same run, `equivalence_tarpon_tlb` item; CI at bc05fe2 |
+| Hand-off views checked against the layouts | pass | 38 of 38 | `make views` in a clean clone of a669cd4, whose layouts are those of bc05fe2 byte for byte |
+| CI on a clean checkout | about 30 minutes | 2,055 s on 6 cores beside a sign-off run's timing audit (1,209 s on 8 cores alone at fa65908), 15 of 15 steps pass | `.ci/run` with `CI_CORES=6` and an empty HOME in a clean clone of bc05fe2 with an empty build folder |
 
 Bold figures miss. Figures marked estimate rest on the SRAMs' typical-only
 timing view (derated 10%) or on the specification's SRAM power figures. Run
@@ -132,7 +130,8 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   budget of 440 ps; the flow's extraction reads 422.8 ps. Sign-off's
   extraction takes the 0.16 um trunk at the default width's resistance.
 - Top hold passes by only 0.011 ps at FF on the SM request inputs, whose
-  setup and hold windows are narrow at the two corners.
+  setup and hold windows are narrow at the two corners. The pending row
+  names setup in func at SS alone, so a hold miss fails sign-off and CI.
 - Flat timing misses: setup -37.5 ps at SS (the top's own `sm_rsp_ready`
   path) and -17.2 ps out of the banks into the merge's choice registers,
   hold -1.2 ps at FF on `sm_rsp_ready` into the output register, where the
@@ -150,7 +149,7 @@ its version and the steps it runs.
     make place          # both levels through placement
     make route          # both levels through detailed routing and GDS
     make bench          # the twelve bench runs
-    make bench-four-banks
+    make bench-four-banks bench-random-start
     make model          # the protocol models (outside CI)
     make flat-timing    # both levels flat, func and shift, SS and FF
     make ir-sum         # IR drop of both levels summed per rail
@@ -165,7 +164,7 @@ CI runs the sign-off command's bench and coverage checks on both levels and
 its mutant check on the top, both layouts to GDS with the flow's checks
 against `signoff/pending`, the layout checks, the early sign-off, scan shift,
 the unknown start and the equivalence of both levels. Outside CI, for time:
-`make signoff` (about 3 hours), the bank's mutants (25 minutes), `make model`
+`make signoff` (2.4 to 4.7 hours), the bank's mutants (25 minutes), `make model`
 and `make views`.
 
 
